@@ -1,0 +1,436 @@
+Turku-FC force cluster specification
+====================================
+
+Turku-FC computes embedded-atom forces for the atoms of one cluster of a
+wafer-scale molecular-dynamics processor. Each atom tile owns one atom and
+evaluates its pairs against a stream of 256 candidate neighbours per step. A
+control spine feeds the tiles from two neighbour-list SRAMs, serves their
+table lookups from four table SRAMs, evaluates the embedding function between
+the two passes of a step, and returns F' records and forces on the fabric.
+The design is built in ASAP7 at 1.125 GHz (889 ps) as two levels: ``eam_tile``,
+hardened once and placed in every tile position, and ``eam_cluster``, which
+holds the spine, the six SRAMs and the tile array.
+
+This document is the plan that the RTL, the reference model, the testbench and
+the flow follow. The ports and ring registers are tabulated in the interface
+document (Turku-FC interface).
+
+Names
+-----
+
+========================== ==========================================================
+item                       name
+========================== ==========================================================
+levels                     ``tile``, ``cluster``
+top modules                ``eam_tile``, ``eam_cluster``
+clocks                     ``clk`` (compute, 889 ps), ``ring_clk`` (ring, 10 ns, asynchronous)
+modes                      ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+resets                     ``rst_n`` (compute), ``ring_rst_n`` (ring), both active low
+sizing parameter           ``COLUMNS`` of ``eam_cluster``: 4 (16 tiles) or 3 (12 tiles)
+wrappers                   ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+========================== ==========================================================
+
+Tiles are addressed by row ``r`` (0 north to 3 south) and column ``c`` (0 west
+to ``COLUMNS``-1 east). The atom index of tile (r, c) is ``4*r + c``, so with
+12 tiles the indices 3, 7, 11 and 15 are unused.
+
+Number formats
+--------------
+
+================ ====== ============================================================
+quantity         bits   format
+================ ====== ============================================================
+x, y, z          32     two's complement, differences wrap modulo 2^32
+dx, dy, dz       24     signed, kept only if the 32-bit difference fits
+r²               48     unsigned, dx² + dy² + dz²
+cutoff           47     unsigned, at most 2^46 and at most 2^(23 + shift)
+shift            5      right shift of r² before indexing (0 to 31)
+index, fraction  7, 16  bits 22:16 and 15:0 of r² >> shift
+coefficient      16     signed
+Horner value     24     signed, saturated after every step
+F'               24     signed, Q1.23 (0x400000 is 0.5)
+F'_i + F'_j      25     signed, exact
+density          32     signed accumulator, cannot overflow in 256 pairs
+force            48     signed accumulator, saturating
+================ ====== ============================================================
+
+Record format
+-------------
+
+Every 128-bit word on ``fab_in``, ``fab_out`` and the record bus has the same
+layout.
+
+=========== ========= ==========================================================
+bits        field     use
+=========== ========= ==========================================================
+31:0        x         position, or payload
+63:32       y         position, or payload
+95:64       z         position, or payload
+119:96      fprime    F' of the atom (24 bits)
+127:125     kind      see below
+124:121     atom      atom index ``{row, column}``
+120         last      marks the last record of a list
+=========== ========= ==========================================================
+
+====== ========= ============= =============== ====================================
+kind   name      on fab_in     on fab_out      on the record bus
+====== ========= ============= =============== ====================================
+0      LIST1     pass-one      never           pass-one candidate
+                 candidate
+1      LIST2     pass-two      never           pass-two candidate
+                 candidate
+2      OWN       own atom      never           load position, clear accumulators
+3      FPRIME    never         atom with F'    load F'_i
+4      FORCE     never         force word      never
+5      CONFIG    never         never           load cutoff and shift (every column)
+6      DRAIN     never         never           send one result west
+7      --        dropped       never           never
+====== ========= ============= =============== ====================================
+
+A list record with ``atom`` bit 0 set and ``last`` set is a list terminator that
+carries no candidate, so an empty list is one terminator. Any other list
+record is a candidate. On the record bus, a command goes to the row bus of
+``atom[3:2]`` and is taken by the tile whose column equals ``atom[1:0]``.
+
+Command payloads on the record bus:
+
+========= ==================================================================
+command   payload
+========= ==================================================================
+OWN       x, y, z of the tile's atom
+FPRIME    fprime = F'_i
+CONFIG    cutoff in bits 46:0, shift in bits 52:48
+DRAIN     result select in bits 1:0 (0 density, 1 fx, 2 fy, 3 fz)
+========= ==================================================================
+
+The F' record that the cluster sends for atom ``a`` is the atom's OWN record
+with kind FPRIME and the computed F' in bits 119:96. A force word carries a
+slice of one row's forces: bits 119:0 are payload, bits 124:123 give the row
+and bits 122:120 the word number. The row's components are concatenated in
+the order column 0 fx, fy, fz, column 1 fx, and so on, 48 bits each with
+column 0 fx in the lowest bits, padded with zeros to a whole number of
+120-bit words. A row of four tiles gives five words and a row of three gives
+four.
+
+Step sequence
+-------------
+
+A step runs as follows. Cycle numbers count from the cycle in which the
+OWN record of atom 0 is accepted on ``fab_in``.
+
+1. The fabric delivers the OWN records, atom 0 first, one per tile. The spine
+   stores each position for the F' record and forwards it to its tile as an
+   OWN command, which clears the tile's accumulators.
+2. The fabric delivers the pass-one list, which is written into list SRAM A at
+   consecutive addresses. Streaming starts as soon as record 0 is written and
+   every OWN command has been launched.
+3. Pass one. The spine launches one candidate record on every cycle in which
+   its phase counter is 0, on all four row buses at once. A record that is not
+   written yet waits for the next phase-0 cycle. Each tile accumulates its
+   density.
+4. Between passes the spine drains each tile's density, evaluates F'(ρ) from
+   the embedding table of the tile's row, sends the FPRIME command to the tile
+   and the F' record to ``fab_out``, atom by atom as the densities arrive.
+5. The fabric returns the pass-two list, with F' filled in, into list SRAM B.
+   Streaming starts once record 0 is written and every FPRIME command has been
+   launched, again on phase 0.
+6. Pass two. Each tile evaluates the pair spline and the density derivative and
+   accumulates its three force components.
+7. The spine drains the forces row by row and sends the force words as they
+   fill.
+
+Steps do not overlap, because the next positions depend on these forces.
+Every fabric word is accepted and steered by its kind. A LIST2 word may arrive
+while pass one is still streaming, and is written into SRAM B. A word is held
+with ``fab_in_ready`` low only while its destination is busy: an OWN record
+while a step is in progress, a LIST1 word while SRAM A is streamed or already
+holds a complete list that has not been streamed, a LIST2 word likewise for
+SRAM B, and any word in a cycle in which its SRAM is read for streaming.
+Because the stream that a held word waits for depends on nothing behind it,
+this cannot deadlock.
+
+The pass-two list holds the same candidates as the pass-one list. Its order is
+the fabric's choice; a router sends each candidate as soon as its F' is known.
+
+Phase counter
+-------------
+
+The two-bit phase counter runs freely and is cleared in the cycle in which the
+OWN record of atom 0 is accepted, so that cycle is phase 0. List SRAMs are
+read for streaming in phase 2, the read data is registered in the row-head
+registers at the end of phase 3, and a candidate is on the row buses in
+phase 0. Command records use any cycle in which no candidate is launched.
+
+Tile pipeline
+-------------
+
+A tile sees a record in its record register ``rec_q`` one cycle after its west
+neighbour (or the spine, or the bend register) had it. The tile in column
+``c`` of row ``r`` therefore holds a record launched in cycle ``t`` in cycle
+``t + c + 1 + b``, where ``b`` is 1 in row 3 for the bend register and 0
+elsewhere. Cycle offsets below count from that cycle.
+
+======= ============================================================================
+cycle   register contents
+======= ============================================================================
+0       ``rec_q``: the record
+1       dx, dy, dz (24 bits each) and the fit flag
+2       first half of each square
+3       dx², dy², dz²
+4+w     ``req_q``: the request {column, index}; r² is summed, compared and shifted
+        on the way in. The pair, its fraction and F'_j enter the operand buffer
+R       ``coef_q``: the tagged coefficient word, ``R = 4 + w + 2c + 3 + 2b``
+R+2     first Horner step (h2, and g1 in pass two)
+R+4     second Horner step (h1, and g0 in pass two)
+R+6     third Horner step: h0. Pass one adds h0 into the density here
+R+7     T = sat24(P + sat24((S × g0) >> 23)), with S = F'_i + F'_j
+R+9     force products added into fx, fy and fz
+======= ============================================================================
+
+A pair is accepted if all three differences fit in 24 signed bits, r² is below
+the cutoff and r² is not zero. A zero r² is the tile's own atom. A dropped pair
+makes no request.
+
+The wait ``w`` places each column's requests in its own SRAM slot. It is 1 for
+columns 0 and 1 and 0 for columns 2 and 3. A request issued in cycle ``4 + w``
+reaches the SRAM ``c + b`` cycles later, so column ``c`` uses the SRAM in
+cycles congruent to ``2c + w`` modulo 4, which are 1, 3, 0 and 2 for columns 0
+to 3. Distinct residues also keep a tile's own request from meeting a request
+that passes through its register from the east. This holds only while every
+candidate is launched in phase 0.
+
+The lookup round trip of the farthest tile, row 3 column 3, is 11 cycles from
+``req_q`` to ``coef_q``: three westward hops, the bend register, the SRAM
+address, the SRAM read data into the row-head register, the bend register and
+four eastward hops. Rows 0 to 2 take 9. The limit is 12.
+
+The operand buffer holds the dx, dy, dz, fraction and F'_j of each pair whose
+lookup is out. Coefficient words return in request order, and the tile takes
+the word whose column tag equals its ``tile_col``. Lookups are at most 11
+cycles and at most one pair is accepted every four cycles, so three entries
+are enough; the buffer has four.
+
+Horner's rule
+~~~~~~~~~~~~~
+
+Each step multiplies a 24-bit signed value by the 16-bit unsigned fraction,
+shifts the product right by 16 (rounding toward minus infinity), adds the next
+coefficient scaled to 24 bits and saturates the sum to 24 signed bits. A step
+takes two cycles. Its operands are registered with the two halves of the
+product at the end of the first cycle, and the sum is formed in the second
+cycle and registered by the next stage, which may add it into an accumulator
+in the same cycle. Each 24x24 product is likewise split over two pipeline
+stages.
+
+======================= ==============================================================
+spline                  steps
+======================= ==============================================================
+density (pass one)      h3 = c3·2^8; h2 = sat(h3·f >> 16 + c2·2^8); h1 = sat(h2·f >> 16 + c1·2^8); ρ term = h0 = sat(h1·f >> 16 + c0·2^8)
+pair (pass two)         the same with p3..p0 gives P
+density derivative      g2 = 3·c3·2^6; g1 = sat(g2·f >> 16 + c2·2^7); g0 = sat(g1·f >> 16 + c1·2^6)
+embedding (spine)       the cubic with the F' coefficients e3..e0 gives F'
+======================= ==============================================================
+
+In a table word, c3, c2, c1 and c0 are bits 127:112, 111:96, 95:80 and 79:64,
+and p3 to p0 are bits 63:48 down to 15:0. Embedding words keep the F
+coefficients in 127:64 and the F' coefficients e3 to e0 in 63:0. The F
+coefficients are stored for the ring master but not evaluated.
+
+In pass two the tile forms the 25-bit sum S = F'_i + F'_j, the 49-bit scale
+product S·g0, shifts it right by 23 and saturates it to 24 bits, adds P and
+saturates again to get T. Each force product T·dx (and dy, dz) is 48 bits and
+is added into its accumulator with saturation at the 48-bit limits. Every
+saturation in the tile, in a Horner step, the scale product, T or an
+accumulator, sets the tile's sticky saturation flag, which is cleared by OWN
+and returned with every result.
+
+Results
+~~~~~~~
+
+A DRAIN command in ``rec_q`` in cycle ``d`` puts the selected value into the
+tile's result register ``res_q`` in cycle ``d + 1``. The value is the
+accumulator as registered in cycle ``d``. The density is sign-extended to 48
+bits. Results move west one tile a cycle, through the bend register in row 3,
+into the spine's result register of the row. A drain launched in cycle ``t``
+to column ``c`` therefore arrives in cycle ``t + 2c + 3 + 2b``.
+
+The last record of a pass, launched in cycle ``L``, is fully accumulated when a
+drain launched in cycle ``t`` sees it, if
+
+* pass one: ``t >= L + 13 + w + 2c + 2b``
+* pass two: ``t >= L + 16 + w + 2c + 2b``
+
+The spine launches at most one command per row bus a cycle, never lets two
+answers reach a row's result register in the same cycle, and launches a drain
+only when its output buffers can take every answer that is already requested
+and this one, so the result chain needs no stall and ``fab_out`` can stall
+without loss.
+
+Table ports
+-----------
+
+Each table SRAM serves one row. Requests of the row's tiles reach it from the
+request register of tile 0 (through the bend register in row 3). The order at
+each table SRAM is:
+
+1. a tile request, which is never refused because its slot is fixed,
+2. the embedding evaluator,
+3. a table write from the ring.
+
+The read data of a tile request enters the row-head coefficient register with
+the request's column tag one cycle after the SRAM access. The embedding
+evaluator reads word ``128 + index`` of the table of the atom's row and keeps
+the data in its own register.
+
+The order at each list SRAM is: the stream read in phase 2 first, then a
+fabric write. The stream never reads an address that has not been written in
+an earlier cycle.
+
+Embedding evaluator
+-------------------
+
+The evaluator takes the drained densities one at a time, in order of arrival,
+with rows in order 0 to 3 when several arrive together. For a density ρ and
+the embedding shift ``eshift``:
+
+* ρ < 0 gives index 0 and fraction 0,
+* ρ >> eshift >= 2^23 gives index 127 and fraction 0xFFFF, and sets the sticky
+  clamp status,
+* otherwise index and fraction are bits 22:16 and 15:0 of ρ >> eshift.
+
+The SRAM is accessed in the cycle in which the density is in the evaluator's
+input (cycle A), the read data is registered at A+2, the three Horner steps
+start at A+2, A+4 and A+6, and the result of the last one is loaded straight
+into the row-head register, so the FPRIME command is on the row bus at A+8.
+An F' value that saturates sets the sticky saturation status.
+
+Step cycle count
+----------------
+
+The workload measures the cycles of one 256-candidate step, from the cycle in
+which its first input word is accepted to the cycle in which its last force
+word is accepted, both counted, with a fabric that sends each word one cycle
+after the words it depends on. The OWN records and the pass-one list depend
+on nothing. A pass-two record depends on the F' of its atom; the candidates of
+other clusters are taken as known when this cluster's F' record of the same
+atom index leaves. The turns, for the farthest tile (row 3, column 3), are:
+
+============================================= =========================
+event                                         cycle
+============================================= =========================
+OWN records accepted                          0 to 15
+pass-one record 0 accepted, written, read     16, 17, 18
+first candidate launch F1                     20
+last pass-one launch L1                       F1 + 1020 = 1040
+density of (3,3) drained                      L1 + 22
+density of (3,3) in the spine                 L1 + 33
+last FPRIME command launched                  L1 + 41
+first pass-two launch F2 (next phase 0)       L1 + 44 = 1084
+last pass-two launch L2                       F2 + 1020 = 2104
+last force drain of (3,3)                     L2 + 27 (the row's bus is busy)
+last force component in the spine             L2 + 40
+last force word accepted                      L2 + 42 = 2146
+============================================= =========================
+
+The step therefore takes 2,147 cycles against the limit of 2,150, with the
+fabric ready for output in every cycle. The margin is small, so every turn is
+counted in the workload. A fabric that is slow to return the pass-two list, or
+a ``fab_out`` stall, adds its delay directly.
+
+Ranges
+------
+
+The ring node refuses a configuration whose cutoff exceeds 2^46 or
+2^(23 + shift), and sets the refused status. With these rules a difference of
+exactly −2^23, whose square is 2^46, is dropped by both atoms of the pair, and
+every accepted r² indexes the table. The F' sum is exact in 25 bits. The
+density accumulator cannot overflow in 256 pairs of 24-bit terms. Force
+accumulators saturate at the 48-bit limits.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` runs the tiles, the spine and all six SRAMs. ``ring_clk`` runs only the
+ring node. Configuration and table words cross from the ring to the compute
+domain by a toggle handshake with two-flop synchronizers, and the data held
+in the ring node's transfer register stays stable until the handshake
+completes. The compute side's sticky clamp and saturation flags cross back by
+one two-flop synchronizer each; they are levels that only rise between
+resets, and each step's OWN record of atom 0 clears them.
+
+Each reset is asserted asynchronously and released synchronously by a
+two-flop ``reset_sync`` in its own domain. All other flops reset synchronously
+from that output, because ASAP7 scan flops have no asynchronous reset. The
+compute reset reaches the tiles along the rows, registered once per tile and
+in the bend register, so a tile leaves reset exactly as many cycles after the
+spine as a record takes to reach it.
+
+Each reset also reaches the other domain through a plain ``sync_2ff``, so that
+it asserts there on a clock edge and every flop of the handshake sees it in the
+same cycle. The handshake flops on each side are cleared by either reset. A
+ring-side transfer that is pending when the compute reset arrives is counted
+as lost and sets the sticky lost status, so the ring master can repeat it.
+
+================================= =================================================================
+reset alone                       effect
+================================= =================================================================
+``rst_n``                         Clears the spine, the tiles and the compute side of the handshake.
+                                  ``fab_in_ready`` stays low during reset and until the ring node has
+                                  sent the committed configuration again and it has been launched to
+                                  the tiles. The fabric input then discards words until the OWN record
+                                  of atom 0. SRAM contents are kept. A pending ring transfer is lost
+                                  and counted.
+``ring_rst_n``                    Clears the ring node's registers, status and the ring side of the
+                                  handshake. The compute side keeps its configuration and tables. The
+                                  node forwards nothing until it has seen an idle ring cycle.
+both                              Both of the above.
+================================= =================================================================
+
+Each reset must be held low for at least 40 ns, which is four ``ring_clk``
+cycles and 45 ``clk`` cycles. This covers the compute reset's path along the
+rows (six cycles), both reset synchronizers and the other domain's
+synchronizer.
+
+Ring protocol
+-------------
+
+The ring carries 32-bit words with a valid bit, registered once per cluster.
+Packets are separated by at least one idle cycle, and a node decodes a header
+only in the first valid cycle after an idle one. The header gives the hop
+count, the length and the operation.
+
+========= ===========================================================
+bits      header field
+========= ===========================================================
+31:16     hop count; the node with hop count 0 acts on the packet
+15:10     length: number of data words that follow (0 to 63)
+9:8       operation: 0 register write, 1 register read, 2 table write
+7:0       register address, or first table word index
+========= ===========================================================
+
+Every node forwards every word of a decoded packet, with the hop count of the
+header decremented by one, so downstream nodes see a nonzero count. The node
+whose count is 0 executes the packet: a register write takes the data words
+for consecutive registers, a register read replaces each data word by the
+register's value as it passes, and a table write takes four data words per
+128-bit table word, least significant first, for consecutive word indices of
+every table selected by the table mask. A packet whose valid drops before its
+length is complete is cut: its incomplete register or table word is dropped,
+the cut counter counts it and the cut status is set. A node that leaves reset
+forwards nothing and decodes nothing until it has seen an idle cycle, so the
+rest of a packet that its reset cut off is not passed on as a new packet.
+
+Configuration is written into the ring registers and takes effect when the
+COMMIT register is written. The node checks the ranges, refuses a bad
+configuration, and otherwise sends it across the handshake. The spine then
+launches one CONFIG command on each row bus. Tables are loaded while the
+cluster is idle, since a table write waits for a free SRAM cycle.
+
+Test
+----
+
+Full scan in both domains, stitched by location after placement. Each tile has
+eight chains running west to east, so a row's tiles concatenate by abutment.
+The spine has its own chains, one clock per chain. Only the flops of the two
+``reset_sync`` instances stay off the chains, because no ASAP7 scan flop has an
+asynchronous clear. Clock gates are ICGs whose test enable is ``scan_en``.
