@@ -143,9 +143,11 @@ Steps do not overlap, because the next positions depend on these forces.
 Every fabric word is accepted and steered by its kind. A LIST2 word may arrive
 while pass one is still streaming, and is written into SRAM B. A word is held
 with ``fab_in_ready`` low only while its destination is busy: an OWN record
-while a step is in progress, a LIST1 word while SRAM A is streamed or already
-holds a complete list that has not been streamed, a LIST2 word likewise for
-SRAM B, and any word in a cycle in which its SRAM is read for streaming.
+while a step is in progress, a LIST1 word while SRAM A holds a complete list
+(its terminator or last record has been written) whose streaming has not
+finished, a LIST2 word likewise for SRAM B, and any list word in a cycle in
+which its SRAM is read for streaming. The words of the list being written
+are accepted while that list streams, since streaming follows the writes.
 Because the stream that a held word waits for depends on nothing behind it,
 this cannot deadlock.
 

@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan added cases R1 to R5. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs in the cluster's
+testbench.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The step budget assumed that the next step's pass one could overlap this
+       step's pass two, which the dependence of positions on forces rules out.
+       Counted without overlap the step came to about 2,165 cycles.
+     - serious
+     - Steps do not overlap. F' records and force words leave as they are
+       ready, force words are packed per row, and every turn is counted in
+       the specification's step cycle table (2,147 cycles).
+     - ``FIGURE step_cycles`` of the workload run, with a fabric that sends
+       each word one cycle after the words it depends on.
+   * - 2
+     - A stream gap of five cycles brings column 1's request for record 0 and
+       column 0's request for record 1 into one register together; gaps of six
+       and seven collide columns 2 and 3.
+     - serious
+     - Candidates launch only in phase 0 of the spine's phase counter, so a gap
+       costs whole four-cycle slots.
+     - Runs with ``fab_in`` gaps of 1 to 7 cycles in both passes, checked
+       against the model.
+   * - 3
+     - A tile whose own atom is in the list added its density at r = 0.
+     - serious
+     - A pair with r² = 0 is dropped.
+     - The ``selfpairs`` case.
+   * - 4
+     - Drains one cycle apart to columns 3 and 2 put two answers into one
+       result register; a drain right after the last record overtook the
+       last pairs.
+     - moderate
+     - Drains wait for the fixed pair latency given per column in the
+       specification, answers come a fixed time after the command, and the
+       spine reserves answer cycles per row.
+     - Back-to-back drains with ``fab_out`` stalled and released at random.
+   * - 5
+     - A pass-two word ahead of pass-one record 255 was refused, so pass one
+       never ended.
+     - moderate
+     - Every word is accepted and steered by its kind; only a word whose SRAM
+       is busy waits.
+     - Pass-two words interleaved with the end of the pass-one list.
+   * - 6
+     - A ring reset alone cleared the request toggle, which the compute side
+       read as a new transfer; a compute reset alone lost a table word while
+       the ring side went on.
+     - serious
+     - Both resets clear the handshake flops on both sides, each through a
+       synchronizer of the domain that uses it; a lost transfer sets a sticky
+       status bit.
+     - Each reset alone in every cycle of a ring-to-compute transfer, with
+       STATUS read afterwards.
+   * - 7
+     - A ring reset in mid-packet made the next cluster read data words as
+       headers.
+     - serious
+     - Headers carry the length, a header is decoded only after an idle cycle,
+       a node forwards nothing after its reset until an idle cycle, and cut
+       packets are dropped and counted.
+     - A ring reset in mid-packet with packets following, then a correct write
+       and read.
+   * - 8
+     - The kit's SRAM model ORs each write into the stored word and drives
+       unknown data when not read.
+     - moderate
+     - The project's own model overwrites and gives read data for one cycle;
+       the design keeps read data in its registers.
+     - Two steps with different lists, and a table reload with different
+       values (the ``reload`` case).
+   * - 9
+     - With a cutoff of 2^40 and a shift of 16 an r² of 0xC0_0000_0000 indexed
+       interval 64; a density beyond the table wrapped to interval 0; −2^23
+       fitted for one atom of a pair but +2^23 not for the other.
+     - moderate
+     - The cutoff is at most 2^46 and at most 2^(23 + shift), refused
+       otherwise; the embedding lookup clamps and sets a sticky bit.
+     - The ``extremes`` case, the refused configuration in the ring run, and
+       the model's own tests.
+   * - 10
+     - Force accumulators and the F' sum could overflow without notice.
+     - moderate
+     - Accumulators saturate with a sticky bit, and the F' sum is 25 bits.
+     - 256 accepted pairs at the extremes in the ``extremes`` case.
+   * - 11
+     - The spine's logic channels between SRAM columns were too short for the
+       flow's taps, leaving cells about 44 um from a tap.
+     - serious
+     - Channels keep rows of at least 14 um after the halos, and the floorplan
+       script places taps in every channel row.
+     - The tap rule of ``signoff run --early`` on the placed cluster and the
+       cluster floorplan check in CI.
+   * - 12
+     - Four tile rows and three channels filled the outline's height, leaving
+       no room for row 0's clock tree.
+     - serious
+     - A 6 um channel above row 0 and the spine.
+     - The cluster's clock tree run and the flat skew script.
+   * - 13
+     - About 322 bus wires of row 3 must pass the gap beside the notch, which
+       a 6 um gap cannot carry.
+     - serious
+     - A 10 um gap between the spine and column 0.
+     - The cluster's global route with no overflow at the bend, and the flat
+       timing of the bend hops.
+   * - 14
+     - The tile width estimate was about 8 um short.
+     - moderate
+     - The width is derived from the first synthesis at 58% utilization.
+     - The tile's synthesis area and the outline in the specification.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A reset's asynchronous assertion, seen by the toggle flop at one edge
+       and by the lost-transfer flop at the next, could hide a lost transfer.
+     - serious
+     - Each reset reaches the other domain through a plain two-flop
+       synchronizer, so it asserts there on a clock edge and every handshake
+       flop sees it in the same cycle.
+     - Each reset alone in every cycle of a ring-to-compute transfer, with
+       STATUS read afterwards.
+   * - R2
+     - After a compute reset alone, a router that still held record 100 of
+       the old list would start a new list with it.
+     - serious
+     - After a compute reset the fabric input discards words until an OWN
+       record of atom 0.
+     - A compute reset in mid-list with a fabric model that keeps its pending
+       words.
+   * - R3
+     - Thirty-two force words cannot leave within the 40 cycles allowed after
+       the last record, which pushed the step past 2,150 cycles.
+     - serious
+     - Force words are packed per row into 120-bit payloads (20 words for
+       16 tiles), commands use phase 0 when no candidate streams, and the
+       turns are recounted in the specification.
+     - ``FIGURE step_cycles`` of the workload run.
+   * - R4
+     - A compute reset alone cleared the tiles' cutoff and shift while the
+       ring node still reported them, so every pair was dropped.
+     - serious
+     - After a compute reset the ring node sends the committed configuration
+       again, and ``fab_in_ready`` stays low until it has been launched to the
+       tiles.
+     - A compute reset alone between steps, followed by a step checked against
+       the model.
+   * - R5
+     - The scaled density term added to the pair term could overflow 24 bits
+       and turn repulsion into attraction.
+     - moderate
+     - The reduced scale product and its sum with the pair term saturate to
+       24 bits and set the sticky saturation status.
+     - The ``extremes`` case and the model's own tests.
