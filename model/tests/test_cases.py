@@ -70,7 +70,7 @@ def replay(name):
 def case_folders():
     if not os.path.isdir(CASES):
         return NAMES
-    return sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+    return sorted(name for name in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, name, 'case.hex')))
 
 
 @pytest.mark.parametrize("name", case_folders())
