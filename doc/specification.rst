@@ -89,7 +89,9 @@ kind   name      on fab_in     on fab_out      on the record bus
 
 A list record with ``atom`` bit 0 set and ``last`` set is a list terminator that
 carries no candidate, so an empty list is one terminator. Any other list
-record is a candidate. On the record bus, a command goes to the row bus of
+record is a candidate. A list whose final candidate has an odd atom field
+therefore ends with a separate terminator. The atom field of a candidate
+otherwise only names, for the fabric, the atom whose F' the candidate needs. On the record bus, a command goes to the row bus of
 ``atom[3:2]`` and is taken by the tile whose column equals ``atom[1:0]``.
 
 Command payloads on the record bus:
@@ -189,7 +191,10 @@ R+7     T = sat24(P + sat24((S × g0) >> 23)), with S = F'_i + F'_j
 R+9     force products added into fx, fy and fz
 ======= ============================================================================
 
-A pair is accepted if all three differences fit in 24 signed bits, r² is below
+The differences are taken candidate minus own atom (dx = x_j − x_i), so a
+force component is positive when the neighbour lies in the positive direction
+and the pair term is positive. A pair is accepted if all three differences fit
+in 24 signed bits, r² is below
 the cutoff and r² is not zero. A zero r² is the tile's own atom. A dropped pair
 makes no request.
 
@@ -295,7 +300,7 @@ The evaluator takes the drained densities one at a time, in order of arrival,
 with rows in order 0 to 3 when several arrive together. For a density ρ and
 the embedding shift ``eshift``:
 
-* ρ < 0 gives index 0 and fraction 0,
+* ρ < 0 gives index 0 and fraction 0 without setting the clamp status,
 * ρ >> eshift >= 2^23 gives index 127 and fraction 0xFFFF, and sets the sticky
   clamp status,
 * otherwise index and fraction are bits 22:16 and 15:0 of ρ >> eshift.

@@ -760,7 +760,7 @@ def build(columns):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the cluster test cases.")
-    parser.add_argument("--columns", type=int, choices=(3, 4), default=4)
+    parser.add_argument("--columns", type=int, choices=(3, 4), default=3)
     parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
     arguments = parser.parse_args()
 
