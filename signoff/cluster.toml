@@ -1,0 +1,39 @@
+# Force cluster: spine, six SRAMs and the tile array
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+patience = 4
+
+[files]
+synth = "build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v"
+odb = "build/flow_cluster/results/asap7/eam_cluster/base/6_final.odb"
+gds = "build/flow_cluster/results/asap7/eam_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = "sim/fakeram_256x128.v"
+
+[[macro]]
+name = "eam_tile"
+lef = "build/flow_tile/abstract/eam_tile.lef"
+gds = "build/flow_tile/results/asap7/eam_tile/base/6_final.gds"
+lib = { slow = "build/flow_tile/abstract/eam_tile_slow.lib", typical = "build/flow_tile/abstract/eam_tile_typical.lib", fast = "build/flow_tile/abstract/eam_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through reset_sync in their own domain and sync_2ff in the other"
