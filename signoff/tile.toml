@@ -21,3 +21,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Hops between neighbouring tiles: each side keeps 409 ps inside the tile,
+# and the hop inputs allow 30 ps of neighbour clock skew at the fast corner
+[[timing.port]]
+name = "*"
+input_ns = [-0.03, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,23 @@
+# Tile timing view and abstract for one corner
+
+# Runs under ORFS 'make run', once a corner (TILE_CORNER), because with
+# several corners loaded every view gets the slow clock-to-output. The SDC
+# is read with TILE_DRIVERS=0, since write_timing_model would count the
+# driving cell into every arc.
+
+set corner $::env(TILE_CORNER)
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach library $::env($libraries) {
+    read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model keeps the source latency in every arc.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name eam_tile_$corner $::env(ABSTRACT_DIR)/eam_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/eam_tile.lef
+}
