@@ -28,9 +28,10 @@ Findings
      - serious
      - Steps do not overlap. F' records and force words leave as they are
        ready, force words are packed per row, and every turn is counted in
-       the specification's step cycle table (2,147 cycles).
-     - ``FIGURE step_cycles`` of the workload run, with a fabric that sends
-       each word one cycle after the words it depends on.
+       the specification's step cycle table (2,137 cycles with three
+       columns).
+     - ``+test=workload``: ``FIGURE step_cycles 2137``, with a fabric that
+       sends each word one cycle after the words it depends on.
    * - 2
      - A stream gap of five cycles brings column 1's request for record 0 and
        column 0's request for record 1 into one register together; gaps of six
@@ -38,13 +39,13 @@ Findings
      - serious
      - Candidates launch only in phase 0 of the spine's phase counter, so a gap
        costs whole four-cycle slots.
-     - Runs with ``fab_in`` gaps of 1 to 7 cycles in both passes, checked
-       against the model.
+     - ``+test=gaps``: ``fab_in`` gaps of every length from 1 to 7 cycles,
+       about 150 of each, in both passes, checked against the model.
    * - 3
      - A tile whose own atom is in the list added its density at r = 0.
      - serious
      - A pair with r² = 0 is dropped.
-     - The ``selfpairs`` case.
+     - ``+test=selfpairs``: lists of the cluster's own atoms, each twice.
    * - 4
      - Drains one cycle apart to columns 3 and 2 put two answers into one
        result register; a drain right after the last record overtook the
@@ -53,14 +54,16 @@ Findings
      - Drains wait for the fixed pair latency given per column in the
        specification, answers come a fixed time after the command, and the
        spine reserves answer cycles per row.
-     - Back-to-back drains with ``fab_out`` stalled and released at random.
+     - ``+test=stalls``: every output word held 0 to 60 cycles, which backs
+       up the drains, then random stalls on both streams.
    * - 5
      - A pass-two word ahead of pass-one record 255 was refused, so pass one
        never ended.
      - moderate
      - Every word is accepted and steered by its kind; only a word whose SRAM
        is busy waits.
-     - Pass-two words interleaved with the end of the pass-one list.
+     - ``+test=interleave``: pass-two words mixed into the last 40 pass-one
+       words, and the ``early`` case in ``+test=cases``.
    * - 6
      - A ring reset alone cleared the request toggle, which the compute side
        read as a new transfer; a compute reset alone lost a table word while
@@ -69,8 +72,9 @@ Findings
      - Both resets clear the handshake flops on both sides, each through a
        synchronizer of the domain that uses it; a lost transfer sets a sticky
        status bit.
-     - Each reset alone in every cycle of a ring-to-compute transfer, with
-       STATUS read afterwards.
+     - ``+test=transfer``: each reset alone in every cycle from −6 to +46
+       around a table-word transfer, STATUS read afterwards and a step
+       checked against the model.
    * - 7
      - A ring reset in mid-packet made the next cluster read data words as
        headers.
@@ -78,16 +82,16 @@ Findings
      - Headers carry the length, a header is decoded only after an idle cycle,
        a node forwards nothing after its reset until an idle cycle, and cut
        packets are dropped and counted.
-     - A ring reset in mid-packet with packets following, then a correct write
-       and read.
+     - ``+test=ring``: a ring reset in mid-packet with packets following,
+       then a correct write and read; 260 cut packets.
    * - 8
      - The kit's SRAM model ORs each write into the stored word and drives
        unknown data when not read.
      - moderate
      - The project's own model overwrites and gives read data for one cycle;
        the design keeps read data in its registers.
-     - Two steps with different lists, and a table reload with different
-       values (the ``reload`` case).
+     - ``+test=reload``: two steps with different lists and a table reload
+       with different values; every multi-step run.
    * - 9
      - With a cutoff of 2^40 and a shift of 16 an r² of 0xC0_0000_0000 indexed
        interval 64; a density beyond the table wrapped to interval 0; −2^23
@@ -95,13 +99,14 @@ Findings
      - moderate
      - The cutoff is at most 2^46 and at most 2^(23 + shift), refused
        otherwise; the embedding lookup clamps and sets a sticky bit.
-     - The ``extremes`` case, the refused configuration in the ring run, and
-       the model's own tests.
+     - ``+test=extremes``, the refused COMMITs of ``+test=reload`` and
+       ``+test=ring``, and the model's own tests.
    * - 10
      - Force accumulators and the F' sum could overflow without notice.
      - moderate
      - Accumulators saturate with a sticky bit, and the F' sum is 25 bits.
-     - 256 accepted pairs at the extremes in the ``extremes`` case.
+     - ``+test=extremes``: 256 accepted pairs a tile at the extremes, forces
+       ending at ±2^47.
    * - 11
      - The spine's logic channels between SRAM columns were too short for the
        flow's taps, leaving cells about 44 um from a tap.
@@ -148,16 +153,17 @@ Second reading
      - Each reset reaches the other domain through a plain two-flop
        synchronizer, so it asserts there on a clock edge and every handshake
        flop sees it in the same cycle.
-     - Each reset alone in every cycle of a ring-to-compute transfer, with
-       STATUS read afterwards.
+     - ``+test=transfer``: 17 of the 53 compute resets swept across a
+       transfer hit it and showed LOST; a transfer lost without LOST would
+       leave a spoilt table word that the following step shows.
    * - R2
      - After a compute reset alone, a router that still held record 100 of
        the old list would start a new list with it.
      - serious
      - After a compute reset the fabric input discards words until an OWN
        record of atom 0.
-     - A compute reset in mid-list with a fabric model that keeps its pending
-       words.
+     - ``+test=resets``: a compute reset in mid-step with a fabric model that
+       keeps its pending words.
    * - R3
      - Thirty-two force words cannot leave within the 40 cycles allowed after
        the last record, which pushed the step past 2,150 cycles.
@@ -165,7 +171,7 @@ Second reading
      - Force words are packed per row into 120-bit payloads (20 words for
        16 tiles), commands use phase 0 when no candidate streams, and the
        turns are recounted in the specification.
-     - ``FIGURE step_cycles`` of the workload run.
+     - ``+test=workload``: ``FIGURE step_cycles 2137``.
    * - R4
      - A compute reset alone cleared the tiles' cutoff and shift while the
        ring node still reported them, so every pair was dropped.
@@ -173,12 +179,13 @@ Second reading
      - After a compute reset the ring node sends the committed configuration
        again, and ``fab_in_ready`` stays low until it has been launched to the
        tiles.
-     - A compute reset alone between steps, followed by a step checked against
-       the model.
+     - ``+test=resets``: a compute reset alone while the ring registers hold
+       new, uncommitted values, followed by a step checked against the
+       model.
    * - R5
      - The scaled density term added to the pair term could overflow 24 bits
        and turn repulsion into attraction.
      - moderate
      - The reduced scale product and its sum with the pair term saturate to
        24 bits and set the sticky saturation status.
-     - The ``extremes`` case and the model's own tests.
+     - ``+test=extremes`` and the model's own tests.

@@ -34,6 +34,26 @@ Tiles are addressed by row ``r`` (0 north to 3 south) and column ``c`` (0 west
 to ``COLUMNS``-1 east). The atom index of tile (r, c) is ``4*r + c``, so with
 12 tiles the indices 3, 7, 11 and 15 are unused.
 
+Size
+----
+
+The plan estimated 22,000 cells a tile and 12,000 for the spine, about
+364,000 for the cluster with sixteen tiles. The first flow synthesis of the
+tile gave 45,316 cells, 43,015 without buffers. At that size sixteen tiles
+make about 700,000 cells and twelve about 530,000, so ``COLUMNS`` is 3: twelve
+tiles lie nearer the planned 364,000, although the cluster is still well above
+it. The tile's function was not cut to move the count. Its cells are mostly
+the products (three squares, three force products, the scale product and five
+Horner products, each split over two stages) and about 2,800 flops.
+
+With the synthesis mapping that meets the clock (ABC's area script, which maps
+for delay on this kit) the tile has 45,952 cells without buffers and
+5,715 um² of cell area. The spine has about 24,800 cells, because it keeps the
+own-atom positions and a whole step's force components in flops so that the
+output never stalls the drains. The cluster therefore comes to about 576,000
+cells in its twelve tiles and spine. Throughput per atom is unchanged, and the
+cluster's throughput is that of twelve atoms a step.
+
 Number formats
 --------------
 
@@ -320,29 +340,31 @@ word is accepted, both counted, with a fabric that sends each word one cycle
 after the words it depends on. The OWN records and the pass-one list depend
 on nothing. A pass-two record depends on the F' of its atom; the candidates of
 other clusters are taken as known when this cluster's F' record of the same
-atom index leaves. The turns, for the farthest tile (row 3, column 3), are:
+atom index leaves. The turns, for the farthest tile (row 3, column 2, with
+three columns), are:
 
 ============================================= =========================
 event                                         cycle
 ============================================= =========================
-OWN records accepted                          0 to 15
-pass-one record 0 accepted, written, read     16, 17, 18
-first candidate launch F1                     20
-last pass-one launch L1                       F1 + 1020 = 1040
-density of (3,3) drained                      L1 + 22
-density of (3,3) in the spine                 L1 + 33
-last FPRIME command launched                  L1 + 41
-first pass-two launch F2 (next phase 0)       L1 + 44 = 1084
-last pass-two launch L2                       F2 + 1020 = 2104
-last force drain of (3,3)                     L2 + 27 (the row's bus is busy)
-last force component in the spine             L2 + 40
-last force word accepted                      L2 + 42 = 2146
+OWN records accepted                          0 to 11
+pass-one record 0 accepted, written, read     12, 13, 14
+first candidate launch F1                     16
+last pass-one launch L1                       F1 + 1020 = 1036
+density of (3,2) drained                      L1 + 19
+density of (3,2) in the spine                 L1 + 28
+last FPRIME command launched                  L1 + 36
+first pass-two launch F2 (next phase 0)       L1 + 40 = 1076
+last pass-two launch L2                       F2 + 1020 = 2096
+last force word accepted                      L2 + 40 = 2136
 ============================================= =========================
 
-The step therefore takes 2,147 cycles against the limit of 2,150, with the
-fabric ready for output in every cycle. The margin is small, so every turn is
-counted in the workload. A fabric that is slow to return the pass-two list, or
-a ``fab_out`` stall, adds its delay directly.
+The step therefore takes 2,137 cycles against the limit of 2,150, with the
+fabric ready for output in every cycle, and the workload run measures exactly
+that. With four columns the same count gives 2,148. Most of the end of the
+step is the output port itself: the twelve force words (twenty with four
+columns) leave one a cycle, and the first can only fill about 20 cycles after
+L2. A fabric that is slow to return the pass-two list, or a ``fab_out``
+stall, adds its delay directly.
 
 Ranges
 ------
