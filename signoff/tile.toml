@@ -30,3 +30,9 @@ input_ns = [-0.03, 0.48]
 output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The column strap is tied at the cluster and never changes while clk runs
+[[crossing]]
+scheme = "static"
+from = ["tile_col"]
+reason = "tile_col is a strap tied to constants in eam_cluster; it is bounded by set_max_delay in the SDC only so that no input is left unconstrained"

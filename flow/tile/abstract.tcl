@@ -10,10 +10,15 @@ set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast B
 foreach library $::env($libraries) {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The views carry the built tree's latency. scan_en stays free, so that
+# they also hold the scan arcs that the cluster times in shift mode.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 # write_timing_model keeps the source latency in every arc.
 set_clock_latency -source 0 [all_clocks]

@@ -23,15 +23,23 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(TILE_ROOT)/flow/tile/config.mk \
             WORK_HOME=$(TILE_WORK) NUM_CORES=8 \
             'VERILOG_FILES=$(TILE_VERILOG)'
+TILE_BACKEND = $(subst flow/tile/config.mk,flow/tile/backend.mk,$(TILE_ORFS)) \
+               'DONT_USE_CELLS=$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-abstract
-.PHONY: tile-ci tile-checks tile-check-floorplan tile-bad tile-paths tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-grt tile-route tile-final
+.PHONY: tile-abstract tile-picture
+.PHONY: tile-ci tile-checks tile-check-floorplan tile-check-final tile-bad tile-paths tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-gp: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 tile-abstract: $(TILE_ABSTRACT)/eam_tile.lef
+tile-picture: $(TILE_ROOT)/doc/tile_layout.png
 
 # stage stamps
 # Each stamp holds the hashes of its stage's inputs, the settings given on
@@ -57,8 +65,25 @@ $(TILE_STAMPS)/gp: $(TILE_STAMPS)/floorplan TILE_FORCE
 $(TILE_STAMPS)/place: $(TILE_STAMPS)/gp TILE_FORCE
 	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< flow/tile/repair.tcl
 
-$(TILE_STAMPS)/abstract: $(TILE_STAMPS)/place TILE_FORCE
+$(TILE_STAMPS)/cts: $(TILE_STAMPS)/place TILE_FORCE
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< flow/tile/backend.mk \
+	    flow/tile/stitch.tcl flow/tile/parasitics.tcl flow/tile/clock_repair.tcl \
+	    flow/tile/figures.tcl
+
+$(TILE_STAMPS)/grt: $(TILE_STAMPS)/cts TILE_FORCE
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $<
+
+$(TILE_STAMPS)/route: $(TILE_STAMPS)/grt TILE_FORCE
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $<
+
+$(TILE_STAMPS)/final: $(TILE_STAMPS)/route TILE_FORCE
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< flow/tile/final_figures.tcl
+
+$(TILE_STAMPS)/abstract: $(TILE_STAMPS)/final TILE_FORCE
 	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< flow/tile/abstract.tcl
+
+$(TILE_STAMPS)/picture: $(TILE_STAMPS)/final TILE_FORCE
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< scripts/tile_picture.py
 
 # stages
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
@@ -76,14 +101,31 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place $(TILE_RESULTS)/3_3_place_gp.o
 	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts $(TILE_RESULTS)/3_place.odb
+	$(TILE_BACKEND) do-4_1_cts do-4_cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt $(TILE_RESULTS)/4_cts.odb
+	$(TILE_BACKEND) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final $(TILE_RESULTS)/5_route.odb
+	$(TILE_BACKEND) do-finish do-gds
+
 # timing views, one corner to an OpenROAD session
-$(TILE_ABSTRACT)/eam_tile.lef: $(TILE_STAMPS)/abstract $(TILE_RESULTS)/3_place.odb
+$(TILE_ABSTRACT)/eam_tile.lef: $(TILE_STAMPS)/abstract $(TILE_RESULTS)/6_final.gds
 	@mkdir -p $(TILE_ABSTRACT)
 	for corner in slow typical fast; do \
 	    TILE_CORNER=$$corner TILE_DRIVERS=0 ABSTRACT_DIR=$(TILE_ABSTRACT) \
 	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+# layout picture for the documents
+PYTHON_EXE ?= python3
+$(TILE_ROOT)/doc/tile_layout.png: $(TILE_STAMPS)/picture $(TILE_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(TILE_ROOT)/scripts/tile_picture.py $(TILE_RESULTS)/6_final.gds $@
 
 # checks
 TILE_STAGE_CHECK := $(TILE_ROOT)/flow/common/stage_check.tcl
@@ -105,6 +147,12 @@ tile-checks: tile-place
 
 tile-check-floorplan: tile-place
 	$(call tile_check,$(TILE_FLOORPLAN_CHECK),3_place.odb,check_floorplan)
+
+# the final tile: stage checks on every instance, and the scan chains
+TILE_SCAN_CHECK := $(TILE_ROOT)/scripts/check_scan_tile.tcl
+tile-check-final: tile-final
+	CHECK_LEGAL=1 $(call tile_check,$(TILE_STAGE_CHECK),6_final.odb,check_final)
+	$(call tile_check,$(TILE_SCAN_CHECK),6_final.odb,check_scan)
 
 # worst setup paths of the placed tile, with start, end and logic depth
 tile-paths: tile-place
