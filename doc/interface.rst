@@ -35,6 +35,11 @@ Scan chains 0 to 31 are the row chains, chain ``8r + k`` running through chain
 spine's compute chains and chains 38 and 39 its ring chains. In the RTL the
 chains are not stitched and ``scan_out`` is driven low.
 
+The chains invert at every flop, because the kit's scan flop has only an
+inverted output. Counting flops from 1 at ``scan_in``, flop i holds the bit
+shifted in when i is odd and its inverse when i is even, and ``scan_out``
+gives the inverse of the last flop. Each tile chain has 350 or 351 flops.
+
 Both streams follow the usual valid/ready rule: a word moves at a rising edge
 of ``clk`` at which valid and ready are both high. ``fab_out_valid`` and
 ``fab_out_data`` come from registers and hold while ``fab_out_ready`` is low.
