@@ -325,11 +325,10 @@ the embedding shift ``eshift``:
   clamp status,
 * otherwise index and fraction are bits 22:16 and 15:0 of ρ >> eshift.
 
-The SRAM is accessed in the cycle in which the density is in the evaluator's
-input (cycle A), the read data is registered at A+2, the three Horner steps
-start at A+2, A+4 and A+6, and the result of the last one is loaded straight
-into the row-head register, so the FPRIME command is on the row bus at A+8.
-An F' value that saturates sets the sticky saturation status.
+The density reaches the evaluator's input in cycle A. Its index and fraction
+are registered, so the SRAM is accessed at A+1, and the read data is
+registered at A+3. The three Horner steps start at A+3, A+5 and A+7, F' is
+registered, and the FPRIME command is on the row bus at A+10. An F' value that saturates sets the sticky saturation status.
 
 Step cycle count
 ----------------
@@ -340,8 +339,7 @@ word is accepted, both counted, with a fabric that sends each word one cycle
 after the words it depends on. The OWN records and the pass-one list depend
 on nothing. A pass-two record depends on the F' of its atom; the candidates of
 other clusters are taken as known when this cluster's F' record of the same
-atom index leaves. The turns, for the farthest tile (row 3, column 2, with
-three columns), are:
+atom index leaves. The turns, with three columns, are:
 
 ============================================= =========================
 event                                         cycle
@@ -350,9 +348,9 @@ OWN records accepted                          0 to 11
 pass-one record 0 accepted, written, read     12, 13, 14
 first candidate launch F1                     16
 last pass-one launch L1                       F1 + 1020 = 1036
-density of (3,2) drained                      L1 + 19
-density of (3,2) in the spine                 L1 + 28
-last FPRIME command launched                  L1 + 36
+density of (3,0), the last, drained          L1 + 24
+density of (3,0) in the spine                 L1 + 29
+last FPRIME command launched                  L1 + 39
 first pass-two launch F2 (next phase 0)       L1 + 40 = 1076
 last pass-two launch L2                       F2 + 1020 = 2096
 last force word accepted                      L2 + 40 = 2136

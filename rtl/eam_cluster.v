@@ -73,6 +73,7 @@ module eam_cluster #(
     wire [7:0] list_b_address;
     wire [127:0] list_b_read_data;
     wire stream_load;
+    wire stream_load_next;
     wire stream_from_b;
     wire pass_one_end;
     wire pass_two_end;
@@ -94,8 +95,11 @@ module eam_cluster #(
     wire clamp_flag;
     wire sat_flag;
 
+    wire fprime_coming;
     wire fprime_load;
+    wire fprime_load_next;
     wire [1:0] fprime_row;
+    wire [1:0] fprime_row_next;
     wire [3:0] fprime_atom;
     wire [23:0] fprime_value;
     wire clamp_event;
@@ -112,9 +116,10 @@ module eam_cluster #(
     wire [3:0] drain_load;
     wire [7:0] drain_column;
     wire [7:0] drain_select;
-    wire [3:0] bus_busy;
+    wire [3:0] bus_busy_next;
 
     wire [3:0] config_pending;
+    wire config_arriving;
     wire [3:0] config_launch;
     wire [46:0] config_cutoff;
     wire [4:0] config_shift;
@@ -193,6 +198,7 @@ module eam_cluster #(
         .list_b_write(list_b_write),
         .list_b_address(list_b_address),
         .stream_load(stream_load),
+        .stream_load_next(stream_load_next),
         .stream_from_b(stream_from_b),
         .pass_one_end(pass_one_end),
         .pass_two_end(pass_two_end)
@@ -208,7 +214,7 @@ module eam_cluster #(
         .own_atom(own_atom),
         .pass_one_end(pass_one_end),
         .pass_two_end(pass_two_end),
-        .fprime_load(fprime_load),
+        .fprime_coming(fprime_coming),
         .step_end(step_end),
         .stream_load(stream_load),
         .clamp_event(clamp_event),
@@ -256,20 +262,24 @@ module eam_cluster #(
         .stream_from_b(stream_from_b),
         .list_a_read_data(list_a_read_data),
         .list_b_read_data(list_b_read_data),
+        .stream_load_next(stream_load_next),
         .fprime_load(fprime_load),
         .fprime_row(fprime_row),
+        .fprime_load_next(fprime_load_next),
+        .fprime_row_next(fprime_row_next),
         .fprime_atom(fprime_atom),
         .fprime_value(fprime_value),
         .own_load(own_load),
         .own_record(word_data),
         .config_pending(config_pending),
+        .config_arriving(config_arriving),
         .config_cutoff(config_cutoff),
         .config_shift(config_shift),
         .config_launch(config_launch),
         .drain_load(drain_load),
         .drain_column(drain_column),
         .drain_select(drain_select),
-        .bus_busy(bus_busy),
+        .bus_busy_next(bus_busy_next),
         .row_valid(row_valid),
         .row_data(row_data),
         .row_reset_n(row_reset_n)
@@ -352,7 +362,10 @@ module eam_cluster #(
         .eshift(config_eshift),
         .embed_read(embed_read),
         .embed_index(embed_index),
-        .coef_data({coef_data[447:384], coef_data[319:256], coef_data[191:128], coef_data[63:0]}),
+        .table_data({table_read_data[447:384], table_read_data[319:256], table_read_data[191:128], table_read_data[63:0]}),
+        .fprime_coming(fprime_coming),
+        .fprime_load_next(fprime_load_next),
+        .fprime_row_next(fprime_row_next),
         .fprime_load(fprime_load),
         .fprime_row(fprime_row),
         .fprime_atom(fprime_atom),
@@ -370,7 +383,7 @@ module eam_cluster #(
         .drain_one_enable(drain_one_enable),
         .drain_two_enable(drain_two_enable),
         .since_launch(since_launch),
-        .bus_busy(bus_busy),
+        .bus_busy_next(bus_busy_next),
         .drain_load(drain_load),
         .drain_column(drain_column),
         .drain_select(drain_select)
@@ -416,6 +429,7 @@ module eam_cluster #(
         .table_write_grant(table_write_grant),
         .config_launch(config_launch),
         .config_pending(config_pending),
+        .config_arriving(config_arriving),
         .cutoff(config_cutoff),
         .shift(config_shift),
         .eshift(config_eshift),

@@ -19,6 +19,7 @@ module spine_crossing (
     input [3:0] table_write_grant,
     input [3:0] config_launch,
     output reg [3:0] config_pending,
+    output config_arriving,
     output reg [46:0] cutoff,
     output reg [4:0] shift,
     output reg [4:0] eshift,
@@ -74,6 +75,7 @@ module spine_crossing (
     wire seen_config_next = seen_config || config_arrives;
 
     assign configured_next = seen_config_next && config_pending_next == 4'd0;
+    assign config_arriving = config_arrives;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -37,6 +37,7 @@ module spine_fabric_in #(
     output list_b_write,
     output [7:0] list_b_address,
     output reg stream_load,
+    output stream_load_next,
     output reg stream_from_b,
     output pass_one_end,
     output pass_two_end
@@ -98,9 +99,10 @@ module spine_fabric_in #(
     wire complete_a_next = !pass_one_end && (complete_a || end_a);
     wire complete_b_next = !pass_two_end && (complete_b || end_b);
 
-    // stream reads in phase 2, decided in phase 1
-    wire reading_a_next = stream_one_enable && phase == 2'd1 && written_a_next > read_a;
-    wire reading_b_next = stream_two_enable && phase == 2'd1 && written_b_next > read_b;
+    // Stream reads in phase 2, decided in phase 1. A record written now
+    // counts, and both compares are made before the write is known.
+    wire reading_a_next = stream_one_enable && phase == 2'd1 && !pass_one_end && (write_a ? written_a >= read_a : written_a > read_a);
+    wire reading_b_next = stream_two_enable && phase == 2'd1 && !pass_two_end && (write_b ? written_b >= read_b : written_b > read_b);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -133,6 +135,8 @@ module spine_fabric_in #(
             stream_from_b <= reading_b;
         end
     end
+
+    assign stream_load_next = reading_a || reading_b;
 
     // list SRAM pins
     assign list_a_enable = reading_a || write_a;

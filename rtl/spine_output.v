@@ -44,6 +44,7 @@ module spine_output #(
     localparam [2:0] KIND_FORCE = 3'd4;
 
     integer i;
+    integer word_index;
     genvar g;
     genvar k;
 
@@ -163,17 +164,19 @@ module spine_output #(
         end
     end
 
-    // force components, one gated register each
+    // Force components, one gated register each. They load from the result
+    // bus at the same edge as the row's result register, so a word is whole
+    // in the store in the cycle its last answer sits in the result register.
     wire [4 * STORE_BITS - 1:0] store;
-    wire [15:0] arrive_component [0:3];
-    wire [3:0] component_index [0:3];
-    wire [3:0] force_arrives;
+    wire [15:0] incoming [0:3];
+    wire [3:0] incoming_index [0:3];
+    wire [3:0] force_incoming;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_row
-            assign force_arrives[g] = result_valid[g] && result_kind[2 * g +: 2] != 2'd0;
-            assign component_index[g] = {result_col[2 * g +: 2], 2'd0} - {2'd0, result_col[2 * g +: 2]} + {2'd0, result_kind[2 * g +: 2]} - 4'd1;
-            assign arrive_component[g] = force_arrives[g] ? (16'd1 << component_index[g]) : 16'd0;
+            assign force_incoming[g] = res_in_valid[g] && res_in_kind[2 * g +: 2] != 2'd0;
+            assign incoming_index[g] = {res_in_col[2 * g +: 2], 2'd0} - {2'd0, res_in_col[2 * g +: 2]} + {2'd0, res_in_kind[2 * g +: 2]} - 4'd1;
+            assign incoming[g] = force_incoming[g] ? (16'd1 << incoming_index[g]) : 16'd0;
 
             for (k = 0; k < COMPONENTS; k = k + 1) begin : g_component
                 wire component_clk;
@@ -181,13 +184,13 @@ module spine_output #(
 
                 clock_gate u_gate (
                     .clk(clk),
-                    .enable(arrive_component[g][k]),
+                    .enable(incoming[g][k]),
                     .test_enable(scan_en),
                     .gated_clk(component_clk)
                 );
 
                 always @(posedge component_clk) begin
-                    component_q <= result_data[48 * g +: 48];
+                    component_q <= res_in_data[48 * g +: 48];
                 end
 
                 assign store[STORE_BITS * g + 48 * k +: 48] = component_q;
@@ -197,7 +200,6 @@ module spine_output #(
 
     // full words
     reg [11:0] seen [0:3];
-    reg [11:0] seen_next [0:3];
     reg [2:0] filled [0:3];
     reg [2:0] sent [0:3];
     reg [3:0] word_done;
@@ -220,9 +222,8 @@ module spine_output #(
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            seen_next[i] = start_step ? 12'd0 : (seen[i] | arrive_component[i][11:0]);
             word_mask = components_of(filled[i]);
-            word_done[i] = filled[i] < WORD_COUNT && (seen_next[i] & word_mask) == word_mask;
+            word_done[i] = filled[i] < WORD_COUNT && (seen[i] & word_mask) == word_mask;
         end
     end
 
@@ -283,7 +284,10 @@ module spine_output #(
         end else begin
             order_count <= order_count + {2'd0, push_count} - {4'd0, load_force};
             for (i = 0; i < 4; i = i + 1) begin
-                seen[i] <= seen_next[i];
+                if (start_step)
+                    seen[i] <= 12'd0;
+                else
+                    seen[i] <= seen[i] | incoming[i][11:0];
                 if (start_step)
                     filled[i] <= 3'd0;
                 else if (word_done[i])
@@ -296,31 +300,24 @@ module spine_output #(
         end
     end
 
-    // The word that fills in this cycle leaves in the same cycle, so the
-    // component that arrives now is merged into the head row's store.
-    wire [STORE_BITS - 1:0] head_store = store[STORE_BITS * head_row +: STORE_BITS];
-    wire [47:0] head_arrival = result_data[48 * head_row +: 48];
-    reg [STORE_BITS - 1:0] head_merged;
+    // Every row's next word is picked from registers, and the head row only
+    // chooses among the four, because it settles late in the cycle.
+    reg [119:0] row_payload [0:3];
+    reg [120 * WORDS - 1:0] row_bits;
 
     always @(*) begin
-        head_merged = head_store;
-        for (i = 0; i < COMPONENTS; i = i + 1) begin
-            if (arrive_component[head_row][i])
-                head_merged[48 * i +: 48] = head_arrival;
+        for (i = 0; i < 4; i = i + 1) begin
+            row_bits = {{PAD_BITS{1'b0}}, store[STORE_BITS * i +: STORE_BITS]};
+            row_payload[i] = row_bits[119:0];
+            for (word_index = 1; word_index < WORDS; word_index = word_index + 1) begin
+                if (sent[i] == word_index[2:0])
+                    row_payload[i] = row_bits[120 * word_index +: 120];
+            end
         end
     end
 
-    wire [120 * WORDS - 1:0] head_bits = {{PAD_BITS{1'b0}}, head_merged};
     wire [2:0] head_word = sent[head_row];
-    reg [119:0] head_payload;
-
-    always @(*) begin
-        head_payload = head_bits[119:0];
-        for (i = 1; i < WORDS; i = i + 1) begin
-            if (head_word == i[2:0])
-                head_payload = head_bits[120 * i +: 120];
-        end
-    end
+    wire [119:0] head_payload = row_payload[head_row];
 
     // fab_out register, its valid gated by the reset at once
     wire [3:0] out_atom = fprime_order[fprime_head];

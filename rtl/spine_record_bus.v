@@ -4,7 +4,8 @@
 // end of phase 3, so that it is on the row buses in phase 0. In every other
 // cycle each row head takes at most one command, FPRIME first, then OWN, then
 // CONFIG, then DRAIN. The row-head reset registers delay the compute reset by
-// the same cycle that a record takes to leave the spine.
+// the same cycle that a record takes to leave the spine. Drains are chosen a
+// cycle ahead, so each row also tells whether it may be taken in the next cycle.
 module spine_record_bus (
     input clk,
     input rst_n,
@@ -12,20 +13,24 @@ module spine_record_bus (
     input stream_from_b,
     input [127:0] list_a_read_data,
     input [127:0] list_b_read_data,
+    input stream_load_next,
     input fprime_load,
     input [1:0] fprime_row,
+    input fprime_load_next,
+    input [1:0] fprime_row_next,
     input [3:0] fprime_atom,
     input [23:0] fprime_value,
     input own_load,
     input [127:0] own_record,
     input [3:0] config_pending,
+    input config_arriving,
     input [46:0] config_cutoff,
     input [4:0] config_shift,
     output [3:0] config_launch,
     input [3:0] drain_load,
     input [7:0] drain_column,
     input [7:0] drain_select,
-    output [3:0] bus_busy,
+    output [3:0] bus_busy_next,
     output reg [3:0] row_valid,
     output [511:0] row_data,
     output reg [3:0] row_reset_n
@@ -58,8 +63,14 @@ module spine_record_bus (
 
             // OWN records never meet a candidate or an FPRIME, because both
             // belong to a later part of the step.
+            wire bus_busy = stream_load || fprime_here || own_here || config_pending[r];
+
             assign config_launch[r] = config_pending[r] && !stream_load && !fprime_here && !own_here;
-            assign bus_busy[r] = stream_load || fprime_here || own_here || config_pending[r];
+
+            // A pending CONFIG counts as busy even if it leaves now, which
+            // only delays a drain. OWN commands are left out, because drains
+            // run only after every OWN command of the step has gone.
+            assign bus_busy_next[r] = stream_load_next || (fprime_load_next && fprime_row_next == r) || config_pending[r] || config_arriving;
 
             reg [127:0] data_q;
 
@@ -67,7 +78,7 @@ module spine_record_bus (
                 if (!rst_n)
                     row_valid[r] <= 1'b0;
                 else
-                    row_valid[r] <= bus_busy[r] || drain_load[r];
+                    row_valid[r] <= bus_busy || drain_load[r];
             end
 
             // The payload loads in every cycle, since the tiles ignore it while valid is low.

@@ -15,7 +15,7 @@ module spine_step #(
     input [3:0] own_atom,
     input pass_one_end,
     input pass_two_end,
-    input fprime_load,
+    input fprime_coming,
     input step_end,
     input stream_load,
     input clamp_event,
@@ -25,7 +25,7 @@ module spine_step #(
     output discard_next,
     output reg step_active,
     output step_active_next,
-    output own_complete,
+    output reg own_complete,
     output own_complete_next,
     output pass_one_done_next,
     output pass_two_done_next,
@@ -51,11 +51,17 @@ module spine_step #(
 
     assign discard_next = discard && !start_step;
     assign step_active_next = start_step || (step_active && !step_end);
-    assign own_complete = step_active && (own_mask == OWN_EXPECTED);
-    assign own_complete_next = step_active_next && (own_mask_next == OWN_EXPECTED);
+
+    // The mask is complete after this cycle if it is now, or if this OWN
+    // command adds the last atom. The compare does not wait for own_load.
+    wire own_last = (own_mask | (16'd1 << own_atom)) == OWN_EXPECTED;
+
+    assign own_complete_next = step_active && !step_end && !start_step && (own_complete || (own_load && own_last));
     assign pass_one_done_next = !start_step && (pass_one_done || pass_one_end);
     assign pass_two_done_next = !start_step && (pass_two_done || pass_two_end);
 
+    // FPRIME commands are counted two cycles before they load, which still
+    // puts every one on its bus ahead of the first pass-two candidate.
     wire fprimes_done = (fprime_count == FPRIME_TOTAL);
 
     assign stream_one_enable = own_complete && !pass_one_done;
@@ -68,6 +74,7 @@ module spine_step #(
             discard <= 1'b1;
             step_active <= 1'b0;
             own_mask <= 16'd0;
+            own_complete <= 1'b0;
             pass_one_done <= 1'b0;
             pass_two_done <= 1'b0;
             fprime_count <= 5'd0;
@@ -77,11 +84,12 @@ module spine_step #(
             discard <= discard_next;
             step_active <= step_active_next;
             own_mask <= own_mask_next;
+            own_complete <= own_complete_next;
             pass_one_done <= pass_one_done_next;
             pass_two_done <= pass_two_done_next;
             if (start_step)
                 fprime_count <= 5'd0;
-            else if (fprime_load)
+            else if (fprime_coming)
                 fprime_count <= fprime_count + 5'd1;
             clamp_flag <= !start_step && (clamp_flag || clamp_event);
             sat_flag <= !start_step && (sat_flag || sat_event);

@@ -20,39 +20,34 @@ module spine_table_port (
     output reg [127:0] coef_data
 );
 
-    wire embed_grant = embed_read && !request_valid;
-
     assign write_grant = write_request && !request_valid && !embed_read;
     assign sram_enable = request_valid || embed_read || write_request;
     assign sram_write = write_grant;
     assign sram_address = request_valid ? {1'b0, request_index} : (embed_read ? {1'b1, embed_index} : write_index);
 
-    // access of the previous cycle
-    reg read_q;
+    // tile access of the previous cycle
     reg tile_q;
     reg [1:0] col_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            read_q <= 1'b0;
+        if (!rst_n)
             tile_q <= 1'b0;
-        end else begin
-            read_q <= request_valid || embed_grant;
+        else
             tile_q <= request_valid;
-        end
     end
 
     always @(posedge clk) begin
         col_q <= request_col;
     end
 
-    // The read data goes straight into the row-head coefficient register,
-    // whose clock is gated. An embedding read loads it too, with valid low.
+    // The read data of a tile request goes straight into the row-head
+    // coefficient register, whose clock is gated. The embedding evaluator
+    // keeps its own read data.
     wire coef_clk;
 
     clock_gate u_gate_coef (
         .clk(clk),
-        .enable(read_q),
+        .enable(tile_q),
         .test_enable(scan_en),
         .gated_clk(coef_clk)
     );
