@@ -359,7 +359,7 @@ module eam_cluster_tb;
   longint fprime_cycle [0:STEP_LIMIT-1][0:15];
   int output_step = 0;
 
-  // gap modes: 0 none, 1 random, 2 every length 1 to 7, 3 lengths 1 to 7 on LIST1 words only
+  // gap modes: 0 none, 1 random, 2 every length 1 to 7 and held list terminators, 3 lengths 1 to 7 on LIST1 words only
   // ready modes: 0 always, 1 random drops, 2 long stalls and short bursts, 3 every word held 0 to 60 cycles
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;
@@ -373,6 +373,7 @@ module eam_cluster_tb;
   int gap_remaining = 0;
   int gap_counter = 0;
   int gap_histogram [0:7];
+  int terminator_holds = 0;
   int pause_index = -1;
   logic [127:0] stale_word [0:15];
   int stale_total = 0;
@@ -571,6 +572,7 @@ module eam_cluster_tb;
 
   function automatic void take_input();
     int step;
+    int hold;
     if (offering_stale) begin
       stale_next++;
       offering_stale = 1'b0;
@@ -583,6 +585,29 @@ module eam_cluster_tb;
     end
     gap_remaining = choose_gap(step, fabric_word[fabric_next][127:125]);
     fabric_next++;
+    if (step_gap_mode[step] == GAP_SWEEP && fabric_next < step_stop[step]) begin
+      hold = terminator_hold(fabric_next);
+      if (hold > 0) begin
+        gap_remaining = hold;
+        terminator_holds++;
+      end
+    end
+  endfunction
+
+  // A separate list terminator is held back until its list has surely streamed.
+  // The drains then find every column due at once and order the densities by
+  // answer slot alone, which lets row 3 overtake the rows above it.
+  function automatic int terminator_hold(int index);
+    logic [127:0] word;
+    int earlier;
+    word = fabric_word[index];
+    if (word[127:125] != KIND_LIST1 && word[127:125] != KIND_LIST2) return 0;
+    if (!(word[121] && word[120])) return 0;
+    earlier = 0;
+    for (int i = step_start[fabric_step[index]]; i < index; i++) begin
+      if (fabric_word[i][127:125] == word[127:125]) earlier++;
+    end
+    return 4 * earlier + 40;
   endfunction
 
   function automatic void report_missing(int step);
@@ -1156,6 +1181,7 @@ module eam_cluster_tb;
   localparam int RESET_BOTH = 3;
   int reset_request = 0;
   bit reset_pending = 1'b0;
+  real reset_length_ns = RESET_NS;
 
   initial begin
     forever begin
@@ -1171,7 +1197,7 @@ module eam_cluster_tb;
         ring_hold = 1'b1;
         for (int i = 0; i < 8; i++) shadow[i] = '0;
       end
-      #(RESET_NS);
+      #(reset_length_ns);
       if (reset_request != RESET_RING) begin
         rst_n = 1'b1;
         compute_release_cycle = cycle;
@@ -1363,6 +1389,8 @@ module eam_cluster_tb;
     end
     $display("GAPS lengths 1 to 7 used %0d %0d %0d %0d %0d %0d %0d times", gap_histogram[1], gap_histogram[2], gap_histogram[3],
              gap_histogram[4], gap_histogram[5], gap_histogram[6], gap_histogram[7]);
+    $display("GAPS %0d list terminators held until their list had streamed", terminator_holds);
+    if (terminator_holds == 0) report_error("no list of the run ends with a separate terminator to hold back");
     end_group();
   endtask
 
@@ -1646,6 +1674,45 @@ module eam_cluster_tb;
       end_group();
     end
 
+    // The compute reset reaches the ring node just before the first table word
+    // completes, so that word must wait in the node until the reset has ended.
+    // The long reset also meets the second word, which may be dropped with LOST.
+    begin_group("table words held through a compute reset");
+    // the ring resets above cleared the committed configuration
+    configure(case_cutoff, case_shift, case_eshift);
+    for (int trial = 0; trial < 2; trial++) begin
+      index = used_index[trial % used_index.size()];
+      if (index > 125) index = 125;
+      write_table_words(index, 3, 1'b1);
+      wait_transfers_done("words before the reset");
+      words = {ring_header(0, 12, OPERATION_TABLE, index[7:0])};
+      for (int word = index; word < index + 3; word++) begin
+        for (int part = 0; part < 4; part++) words.push_back(table_words[word][part * 32 +: 32]);
+      end
+      reset_length_ns = trial == 0 ? RESET_NS : 2.5 * RESET_NS;
+      fork
+        ring_exchange(words);
+        begin
+          @(ring_header_sampled);
+          @(posedge ring_clk);
+          #3.0;
+          reset_pulse(RESET_COMPUTE);
+        end
+      join
+      reset_length_ns = RESET_NS;
+      wait_config_state(STATE_COMPUTE_HAS_IT, STATE_COMPUTE_HAS_IT | STATE_PENDING, $sformatf("configuration sent again after the reset of trial %0d", trial));
+      read_register(REGISTER_STATUS, value);
+      if ((value & (STATUS_CUT | STATUS_REFUSED)) != 0) report_error($sformatf("STATUS %h after the reset of trial %0d", value, trial));
+      if (trial == 0 && value[0]) report_error("LOST after a compute reset that ended no transfer");
+      $display("TRANSFER words %0d to %0d held through a %0.0f ns compute reset, LOST %b", index, index + 2, trial == 0 ? RESET_NS : 2.5 * RESET_NS, value[0]);
+      if (value[0]) begin
+        ring_write_single(REGISTER_STATUS, STATUS_LOST);
+        write_table_words(index, 3, 1'b0);
+        wait_transfers_done("words sent again");
+      end
+    end
+    end_group();
+
     // every word that did not show LOST must have landed
     run_step(0, 1'b1, 1'b1);
   endtask
@@ -1742,7 +1809,9 @@ module eam_cluster_tb;
     $display("RUN test=%s clk period %0.3f ns", test, clock_period_ns);
 
     case (test)
-      "short", "extremes", "selfpairs", "reload": names = {test};
+      "short", "selfpairs", "reload": names = {test};
+      // random coefficients give negative density terms, which the tile's own runs need
+      "extremes": names = {"extremes", "lowshift"};
       "cases": names = {"early", "junk", "lowshift", "highshift"};
       "ring": names = {};
       default: names = {"workload"};
