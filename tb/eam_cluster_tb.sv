@@ -678,7 +678,7 @@ module eam_cluster_tb;
     end
 
     // fab_out holds while stalled
-    if (rst_n && rst_n_before && out_valid_before && !out_ready_before) begin
+    if (port_checks_armed && rst_n && rst_n_before && out_valid_before && !out_ready_before) begin
       if (!fab_out_valid) report_error($sformatf("fab_out_valid fell while fab_out_ready was low, word %h", out_data_before));
       else if (fab_out_data !== out_data_before) report_error($sformatf("fab_out_data changed while stalled: was %h, now %h", out_data_before, fab_out_data));
     end
@@ -687,7 +687,8 @@ module eam_cluster_tb;
     out_data_before <= fab_out_data;
     rst_n_before <= rst_n;
 
-    output_taken = fab_out_valid && fab_out_ready;
+    // outputs are judged only once the power-up reset has acted
+    output_taken = port_checks_armed && fab_out_valid && fab_out_ready;
     if (output_taken) take_output(fab_out_data);
 
     taken = fab_in_valid && fab_in_ready;
