@@ -3,6 +3,9 @@ include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 patience = 4
 
+[vars]
+tile_views = "build/flow_tile/abstract"
+
 [files]
 synth = "build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v"
 odb = "build/flow_cluster/results/asap7/eam_cluster/base/6_final.odb"
@@ -22,9 +25,9 @@ model = "sim/fakeram_256x128.v"
 
 [[macro]]
 name = "eam_tile"
-lef = "build/flow_tile/abstract/eam_tile.lef"
+lef = "$tile_views/eam_tile.lef"
 gds = "build/flow_tile/results/asap7/eam_tile/base/6_final.gds"
-lib = { slow = "build/flow_tile/abstract/eam_tile_slow.lib", typical = "build/flow_tile/abstract/eam_tile_typical.lib", fast = "build/flow_tile/abstract/eam_tile_fast.lib" }
+lib = { slow = "$tile_views/eam_tile_slow.lib", typical = "$tile_views/eam_tile_typical.lib", fast = "$tile_views/eam_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -37,3 +40,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync in their own domain and sync_2ff in the other"
+
+# Scan, clock and reset ports, and every port in shift mode: no easier than
+# the fabric's budget
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -10,14 +10,30 @@ set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast B
 foreach library $::env($libraries) {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Views from the placed tile let the cluster's CI flow start without the
+# tile's backend. They have ideal clocks and estimated wires.
+set stage final
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+    set stage $::env(ABSTRACT_STAGE)
+}
 
-# The views carry the built tree's latency. scan_en stays free, so that
-# they also hold the scan arcs that the cluster times in shift mode.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+if {$stage eq "place"} {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    read_sdc $::env(SDC_FILE)
+} else {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+
+    # The views carry the built tree's latency.
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+# scan_en stays free, so that the views also hold the scan arcs that the
+# cluster times in shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # write_timing_model keeps the source latency in every arc.

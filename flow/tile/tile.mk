@@ -122,6 +122,19 @@ $(TILE_ABSTRACT)/eam_tile.lef: $(TILE_STAMPS)/abstract $(TILE_RESULTS)/6_final.g
 	        RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
+# views of the placed tile, for the cluster's CI flow
+TILE_ABSTRACT_PLACED := $(TILE_WORK)/abstract_placed
+.PHONY: tile-abstract-placed
+tile-abstract-placed: $(TILE_ABSTRACT_PLACED)/eam_tile.lef
+
+$(TILE_ABSTRACT_PLACED)/eam_tile.lef: $(TILE_STAMPS)/place $(TILE_RESULTS)/3_place.odb $(TILE_ROOT)/flow/tile/abstract.tcl
+	@mkdir -p $(TILE_ABSTRACT_PLACED)
+	for corner in slow typical fast; do \
+	    TILE_CORNER=$$corner TILE_DRIVERS=0 ABSTRACT_STAGE=place ABSTRACT_DIR=$(TILE_ABSTRACT_PLACED) \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_placed_$$corner || exit 1; \
+	done
+
 # layout picture for the documents
 PYTHON_EXE ?= python3
 $(TILE_ROOT)/doc/tile_layout.png: $(TILE_STAMPS)/picture $(TILE_RESULTS)/6_final.gds

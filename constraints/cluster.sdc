@@ -1,0 +1,124 @@
+# eam_cluster constraints, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "cluster.sdc: unknown mode $mode"
+}
+
+# Clocks
+set clk_period 889
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so its arcs carry 10% in place of 5%, and its setup check 10% more.
+# An early derate on its hold check would shrink the check, so there is none.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
+# Scan enable
+# The flow leaves scan_en free (CLUSTER_SCAN_FREE), because a constant net is never buffered and this one
+# reaches every scan flop. It then arrives with the fabric inputs.
+if {[info exists ::env(CLUSTER_SCAN_FREE)] && $::env(CLUSTER_SCAN_FREE)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -max 355 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  # scan_en changes only while shift runs both clocks at 10 ns, so its paths get eleven compute cycles.
+  set_multicycle_path 11 -setup -from [get_ports scan_en]
+  # The hold check stays at the launching edge.
+  set_multicycle_path 10 -hold -from [get_ports scan_en]
+} else {
+  # scan_en is held low in func and high in shift, so each mode times only its own flop inputs.
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Drivers and loads
+set fabric_inputs [get_ports {fab_in_valid fab_in_data[*] fab_out_ready}]
+set fabric_outputs [get_ports {fab_in_ready fab_out_valid fab_out_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set resets [get_ports {rst_n ring_rst_n}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $fabric_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $ring_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $resets
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_load 4 $fabric_outputs
+set_load 10 $ring_outputs
+set_load 4 [get_ports {scan_out[*]}]
+
+# Fabric streams, clk
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 355 $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_output_delay {*}$outside -max 355 $fabric_outputs
+set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# Compute scan chains, clk
+set compute_scan_inputs {}
+set compute_scan_outputs {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend compute_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend compute_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set scan_budget 355
+if {$mode eq "shift"} {
+  set scan_budget 4500
+}
+set_input_delay {*}$outside -max $scan_budget $compute_scan_inputs
+set_input_delay {*}$outside -min 0 $compute_scan_inputs
+set_output_delay {*}$outside -max $scan_budget $compute_scan_outputs
+set_output_delay {*}$outside -min 0 $compute_scan_outputs
+
+# Configuration ring, ring_clk
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 4500 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 4500 $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs
+
+# Ring scan chains, ring_clk
+set ring_scan_inputs [get_ports {scan_in[38] scan_in[39]}]
+set ring_scan_outputs [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$outside -max 4500 $ring_scan_inputs
+set_input_delay {*}$outside -min 0 $ring_scan_inputs
+set_output_delay {*}$outside -max 4500 $ring_scan_outputs
+set_output_delay {*}$outside -min 0 $ring_scan_outputs
+
+# Resets
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
+# Both resets are asserted asynchronously and released by two-flop synchronizers in each domain,
+# so the input has one compute cycle to reach them.
+set_max_delay $clk_period -ignore_clock_latency -from $resets
+# An asynchronous assertion has no hold relation to either clock.
+set_false_path -hold -from $resets
+
+# Crossings between clk and ring_clk
+# The toggle handshake crosses through two-flop synchronizers and the transfer register holds its data
+# until the handshake completes. The wires must still settle within one compute cycle, so the
+# synchronizer keeps its resolution time.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks are unrelated, so there is no hold relation between them.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The compute flags and the synchronized compute reset reach the ring domain through sync_2ff alone,
+# with the same one-cycle settling bound.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks are unrelated, so there is no hold relation between them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,107 @@
+# eam_cluster flow targets
+
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+CLUSTER_WORK := $(CLUSTER_ROOT)/build/flow_cluster
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/eam_cluster/base
+CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
+CLUSTER_TILE_VIEWS ?= $(CLUSTER_ROOT)/build/flow_tile/abstract
+CLUSTER_RTL ?= $(CLUSTER_ROOT)/rtl
+CLUSTER_COLUMNS ?= 3
+
+CLUSTER_VERILOG = $(filter-out $(CLUSTER_RTL)/eam_tile.v $(CLUSTER_RTL)/tile_%.v,$(wildcard $(CLUSTER_RTL)/*.v))
+CLUSTER_VIEWS = $(CLUSTER_TILE_VIEWS)/eam_tile.lef $(CLUSTER_TILE_VIEWS)/eam_tile_slow.lib \
+                $(CLUSTER_TILE_VIEWS)/eam_tile_fast.lib
+
+# The platform assigns DONT_USE_CELLS outright, so it goes on make's command line. DFFHQx4 has no
+# scan twin and RVT serves only as the ports' outside driver. SLVT is open to synthesis, which put 10%
+# of the cells there and met the clock before placement, where LVT alone was 46 ps short.
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+# Four threads, fixed, so runs repeat exactly.
+CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CLUSTER_ROOT)/flow/cluster/config.mk \
+               WORK_HOME=$(CLUSTER_WORK) NUM_CORES=4 \
+               TILE_VIEWS=$(CLUSTER_TILE_VIEWS) CLUSTER_RTL=$(CLUSTER_RTL) \
+               CLUSTER_COLUMNS=$(CLUSTER_COLUMNS)
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-congestion cluster-paths cluster-figures
+.PHONY: cluster-check-floorplan cluster-bad cluster-clean
+
+cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
+cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
+cluster-place: $(CLUSTER_RESULTS)/3_place.odb
+
+# stage stamps
+# Each stamp holds the hashes of its stage's inputs, the settings given on make's command line and
+# the stamp before it.
+CLUSTER_FORCE:
+
+$(CLUSTER_STAMPS)/synth: CLUSTER_FORCE
+	@mkdir -p $(CLUSTER_STAMPS)
+	@printf 'DONT_USE_CELLS=%s\nCLUSTER_COLUMNS=%s\nCLUSTER_RTL=%s\n' '$(CLUSTER_DONT_USE)' \
+	    '$(CLUSTER_COLUMNS)' '$(CLUSTER_RTL)' > $@.settings
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $(CLUSTER_VERILOG) $(CLUSTER_VIEWS) \
+	    constraints/cluster.sdc flow/cluster/config.mk $@.settings
+
+$(CLUSTER_STAMPS)/floorplan: $(CLUSTER_STAMPS)/synth CLUSTER_FORCE
+	@echo 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' > $@.settings
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings \
+	    flow/cluster/floorplan.tcl flow/cluster/scan.tcl flow/common/scan.tcl \
+	    flow/cluster/taps.tcl flow/cluster/bend.tcl flow/cluster/pdn.tcl \
+	    flow/cluster/supply_pins.tcl flow/cluster/config.mk
+
+$(CLUSTER_STAMPS)/place: $(CLUSTER_STAMPS)/floorplan CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< \
+	    flow/cluster/release_bend.tcl flow/cluster/repair.tcl flow/common/supply_connect.tcl
+
+# stages
+$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth
+	$(CLUSTER_ORFS) 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' \
+	    do-yosys-canonicalize do-yosys do-1_synth
+
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan $(CLUSTER_RESULTS)/1_synth.odb
+	$(CLUSTER_ORFS) 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' do-floorplan
+
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_STAMPS)/place $(CLUSTER_RESULTS)/2_floorplan.odb
+	$(CLUSTER_ORFS) 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' do-place
+
+# reports on the placed cluster
+cluster-paths: cluster-place
+	PATHS_DB=$(CLUSTER_RESULTS)/3_place.odb PATHS_PLACED=1 PATHS_COUNT=30 \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/common/worst_paths.tcl \
+	    RUN_LOG_NAME_STEM=worst_paths
+
+cluster-figures: cluster-place
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/figures.tcl RUN_LOG_NAME_STEM=figures
+
+cluster-congestion: cluster-place
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/congestion.tcl \
+	    RUN_LOG_NAME_STEM=congestion
+
+# floorplan targets
+cluster-check-floorplan: cluster-place
+	CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/scripts/check_floorplan_cluster.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan
+
+# bad inputs, each expected to fail its own item (ITEM:FILE under tests/cases/cluster_flow)
+CLUSTER_CASES := $(CLUSTER_ROOT)/tests/cases/cluster_flow
+CLUSTER_BAD := notch:notch_cell.tcl notch:notch_wire.tcl channels:wide_channel.tcl \
+    tile_orient:tile_flipped.tcl sram_orient:sram_west.tcl pin_sides:pin_side.tcl \
+    taps:tap_gap.tcl settings:top_layer.tcl tile_col:tile_col.tcl bend:bend_far.tcl
+
+cluster-bad: cluster-place
+	@failed=0; \
+	for case in $(CLUSTER_BAD); do \
+	    CHECK_EDIT=$(CLUSTER_CASES)/$${case#*:} CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb \
+	    $(CLUSTER_ROOT)/flow/common/expect_failure.sh $${case%%:*} $(CLUSTER_WORK)/bad/$${case#*:}.log \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/scripts/check_floorplan_cluster.tcl \
+	    RUN_LOG_NAME_STEM=bad || failed=1; \
+	done; \
+	exit $$failed
+
+cluster-clean:
+	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports \
+	    $(CLUSTER_WORK)/objects $(CLUSTER_STAMPS) $(CLUSTER_WORK)/bad

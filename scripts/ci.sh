@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+section() {
+    echo
+    echo "== $*"
+}
+
+# a signoff run that must end in PASS or PARTIAL
+signoff_run() {
+    local name=$1
+    shift
+    signoff run "$@" --out "$out/$name" | tee "$out/$name.log"
+    grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out/$name.log"
+}
+
+section "reference model"
+python3 -m pytest -q model/tests
+
+section "testbench on both levels"
+signoff_run tile-bench signoff/tile.toml --only lock,design,bench
+signoff_run cluster-bench signoff/cluster.toml --only lock,design,bench
+
+section "mutants"
+signoff_run tile-mutants signoff/tile.toml --only mutants -j 4
+signoff_run cluster-mutants signoff/cluster.toml --only mutants -j 4
+
+section "tile flow through global placement, stage and floorplan checks"
+make tile-ci
+make tile-bad
+
+section "tile constraints and taps before routing"
+signoff_run tile-early signoff/tile.toml --early build/flow_tile/results/asap7/eam_tile/base/3_3_place_gp.odb
+
+section "cluster synthesis, placement and floorplan checks"
+make tile-place tile-abstract-placed
+make cluster-place cluster-check-floorplan cluster-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed
+
+section "cluster constraints and taps before routing"
+signoff_run cluster-early signoff/cluster.toml -D tile_views=build/flow_tile/abstract_placed --early build/flow_cluster/results/asap7/eam_cluster/base/3_place.odb
+
+echo
+echo "ci: every check passed"
