@@ -453,6 +453,80 @@ configuration, and otherwise sends it across the handshake. The spine then
 launches one CONFIG command on each row bus. Tables are loaded while the
 cluster is idle, since a table write waits for a free SRAM cycle.
 
+Floorplan
+---------
+
+Rows are numbered 0 (north) to 3 (south) and columns 0 (west) to 2 (east).
+Every tile is placed R0, so each west pin faces its neighbour's east pin at
+the same offset and every hop runs straight across the channel.
+
+The tile is 84.24 um tall (312 rows of 0.27 um, of which 310 carry cells), so
+a tile row is as tall as an SRAM and each table SRAM lines up with its row.
+Its width comes from the synthesized cell area with scan flops and taps at
+58% utilization: 6,042 um² of cells in a 10,486 um² core gives 125.28 um,
+against the 54 um first estimated. The tile has 333 pins on each of its west
+and east edges (record 129, coefficient 131, request 10, result 54, reset 1,
+scan 8), on M4, and ``clk``, ``tile_col`` and ``scan_en`` on the north edge on
+M5, with ``clk`` in the middle.
+
+Channels are 6 um between columns and between rows, with a 6 um channel above
+row 0 and the spine for row 0's clock tree and the north pins. The gap
+between the spine and column 0 is about 10 um, because row 3's four buses
+(about 330 wires) come down it beside the notch. A global route of the first
+placement used at most 48% of the gap's vertical tracks just above the notch.
+The spine is about 65 um wide and three tile rows tall, and the router's notch
+below it is one row tall and the spine's width. With three columns the die is
+about 468 x 365 um less the 65 x 93 um notch. Nothing is drawn in the notch on
+any layer.
+
+The spine holds two SRAM columns, each SRAM mirrored so that its pins face
+east.
+
+============================ ============== ============== ==============
+spine place                  row 0 band     row 1 band     row 2 band
+============================ ============== ============== ==============
+east column (next to tiles)  table, row 0   table, row 1   table, row 3
+west column                  list A         list B         table, row 2
+============================ ============== ============== ==============
+
+Row 3's table sits at the spine's southeast corner, nearest the bend, and row
+3's bend registers are placed by script above the notch beside the gap. The
+spine logic lies in the channels east of each SRAM column, whose rows stay at
+least 14 um long after the macro halos, and the floorplan script places taps
+in every channel row. The fabric ports are on the notch's north edge, the ring
+ports, clocks and resets on the north edge above the spine, and the scan ports
+on the north edge.
+
+Hop budget
+~~~~~~~~~~
+
+Every hop is flop to flop between neighbours. Each tile keeps 409 ps inside
+for its side of a hop (the SDC gives 480 ps outside), which with the 6 um
+channel fits 889 ps less the uncertainty. The hop inputs carry a minimum
+input delay of −30 ps, so the tile holds enough delay on them to cover up to
+30 ps of clock skew between neighbours at FF.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge and feeds a trunk down the spine's east edge
+to four row drivers. Each row driver feeds a matched tree to its tiles' clock
+pins and to its row-head registers, so neighbouring tiles diverge only below
+their row driver. The spine's registers are balanced to the tiles' insertion
+delay (250 ps at SS in the routed tile), and the SRAMs' clock pins hang on the
+register tree. The target is 100 ps of skew over every compute register of the
+cluster, measured flat. Inside the tile the tree is BUFx12 only, with 37 ps of
+skew at SS.
+
+Power grid
+----------
+
+Tiles carry M1 and M2 rails with M5 and M6 straps, and their supply pins are
+on M6. The cluster adds M7 straps and M8 and M9 straps that carry the power,
+and reaches the tiles' M6 through M7. The static drop limit of 3% per rail is
+shared as 1.0% inside the tile and 2.0% in the cluster grid, with 5 mW for
+each SRAM. The routed tile drops 0.2%.
+
 Test
 ----
 
