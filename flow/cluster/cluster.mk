@@ -49,7 +49,7 @@ $(CLUSTER_STAMPS)/floorplan: $(CLUSTER_STAMPS)/synth CLUSTER_FORCE
 	@echo 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' > $@.settings
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings \
 	    flow/cluster/floorplan.tcl flow/cluster/scan.tcl flow/common/scan.tcl \
-	    flow/cluster/taps.tcl flow/cluster/bend.tcl flow/cluster/pdn.tcl \
+	    flow/cluster/array_blockage.tcl flow/cluster/taps.tcl flow/cluster/bend.tcl flow/cluster/pdn.tcl \
 	    flow/cluster/supply_pins.tcl flow/cluster/config.mk
 
 $(CLUSTER_STAMPS)/place: $(CLUSTER_STAMPS)/floorplan CLUSTER_FORCE

@@ -49,6 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORE_UTILIZATION = 30
 export FOOTPRINT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan.tcl
+export POST_MACRO_PLACE_TCL = $(CLUSTER_FLOW)/array_blockage.tcl
 export TAPCELL_TCL = $(CLUSTER_FLOW)/taps.tcl
 export POST_TAPCELL_TCL = $(CLUSTER_FLOW)/bend.tcl
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
