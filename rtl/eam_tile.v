@@ -235,6 +235,7 @@ module eam_tile (
     // operand buffer
     wire buffer_empty;
     wire [112:0] buffer_head;
+    wire [17:0] buffer_triple;
     wire take;
 
     tile_operand_buffer u_buffer (
@@ -246,7 +247,8 @@ module eam_tile (
         .write_data({pair_pass_two, pair_fprime, pair_delta, pair_fraction}),
         .read(take),
         .empty(buffer_empty),
-        .head(buffer_head)
+        .head(buffer_head),
+        .head_triple(buffer_triple)
     );
 
     // coefficient register
@@ -254,6 +256,7 @@ module eam_tile (
     reg coef_q_valid;
     reg [1:0] coef_q_col;
     reg [127:0] coef_q;
+    reg [15:0] coef_lead_q;
 
     clock_gate u_gate_coefficient (
         .clk(clk),
@@ -269,9 +272,13 @@ module eam_tile (
             coef_q_valid <= coef_in_valid;
     end
 
+    // The buffer head is settled before its word reaches coef_in, so the
+    // leading coefficient of the pass (c3 or p3) is selected on the way in
+    // and the first Horner product starts from a register.
     always @(posedge coefficient_clk) begin
         coef_q_col <= coef_in_col;
         coef_q <= coef_in_data;
+        coef_lead_q <= buffer_head[112] ? coef_in_data[63:48] : coef_in_data[127:112];
     end
 
     assign coef_out_valid = coef_q_valid;
@@ -284,7 +291,7 @@ module eam_tile (
     wire density_valid;
     wire [23:0] density_term;
     wire force_valid;
-    wire [23:0] force_factor;
+    wire [71:0] force_factor;
     wire [71:0] force_delta;
     wire spline_saturation;
 
@@ -296,6 +303,8 @@ module eam_tile (
         .coefficient(coef_q),
         .pass_two(buffer_head[112]),
         .fraction(buffer_head[15:0]),
+        .triple_fraction(buffer_triple),
+        .lead_coefficient(coef_lead_q),
         .fprime_j(buffer_head[111:88]),
         .delta(buffer_head[87:16]),
         .fprime_i(fprime_i),

@@ -1,7 +1,7 @@
 // Density and force accumulators of the atom tile. The density is kept as a
 // carry-save pair, so the term from the last Horner step costs one full adder
 // level, and the pair is resolved only for a drain. Each force product T * d
-// arrives as two registered 24x12 halves and is added into its 48-bit
+// arrives as three registered 24x8 parts and is added into its 48-bit
 // accumulator, which is clamped one cycle later if the sum overflowed.
 module tile_accumulate (
     input clk,
@@ -11,7 +11,7 @@ module tile_accumulate (
     input density_valid,
     input [23:0] density_term,
     input force_valid,
-    input [23:0] force_factor,
+    input [71:0] force_factor,
     input [71:0] force_delta,
     output [31:0] density,
     output [143:0] forces,
@@ -47,8 +47,7 @@ module tile_accumulate (
     // force partial products
     wire product_clk;
     reg product_valid;
-    reg [107:0] low_q;
-    reg [107:0] high_q;
+    reg [287:0] part_q;
 
     clock_gate u_gate_product (
         .clk(clk),
@@ -83,22 +82,31 @@ module tile_accumulate (
     genvar axis;
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : g_axis
-            wire signed [23:0] factor = force_factor;
+            wire signed [23:0] factor = force_factor[24 * axis +: 24];
             wire signed [23:0] d = force_delta[24 * axis +: 24];
-            wire signed [35:0] low = factor * $signed({1'b0, d[11:0]});
-            wire signed [35:0] high = factor * $signed(d[23:12]);
+
+            // The products are split in three to keep their stage short, and
+            // the accumulator stage takes the third addend.
+            wire signed [31:0] low = factor * $signed({1'b0, d[7:0]});
+            wire signed [31:0] middle = factor * $signed({1'b0, d[15:8]});
+            wire signed [31:0] high = factor * $signed(d[23:16]);
 
             always @(posedge product_clk) begin
-                low_q[36 * axis +: 36] <= low;
-                high_q[36 * axis +: 36] <= high;
+                part_q[96 * axis +: 32] <= low;
+                part_q[96 * axis + 32 +: 32] <= middle;
+                part_q[96 * axis + 64 +: 32] <= high;
             end
 
-            wire [35:0] low_part = low_q[36 * axis +: 36];
-            wire [35:0] high_part = high_q[36 * axis +: 36];
+            wire [31:0] low_part = part_q[96 * axis +: 32];
+            wire [31:0] middle_part = part_q[96 * axis + 32 +: 32];
+            wire [31:0] high_part = part_q[96 * axis + 64 +: 32];
             reg [47:0] sum_q;
             reg overflow_q;
             reg negative_q;
-            wire [48:0] total = {sum_q[47], sum_q} + {high_part[35], high_part, 12'd0} + {{13{low_part[35]}}, low_part};
+            wire [48:0] total = {sum_q[47], sum_q}
+                              + {high_part[31], high_part, 16'd0}
+                              + {{9{middle_part[31]}}, middle_part, 8'd0}
+                              + {{17{low_part[31]}}, low_part};
             wire [47:0] limit = {negative_q, {47{~negative_q}}};
 
             assign saturated[axis] = total[48] ^ total[47];

@@ -76,8 +76,7 @@ module tile_front (
     reg [71:0] stage2_delta;
     reg [23:0] stage2_fprime;
     reg stage2_pass_two;
-    reg [107:0] stage2_low;
-    reg [107:0] stage2_high;
+    reg [287:0] stage2_part;
 
     clock_gate u_gate_stage2 (
         .clk(clk),
@@ -99,15 +98,20 @@ module tile_front (
         stage2_pass_two <= stage1_pass_two;
     end
 
+    // Each square is split into three products of d with eight of its bits,
+    // so the first stage has few partial product rows. The second stage has
+    // time for the three-input sum.
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : g_partial
             wire signed [23:0] d = stage1_delta[24 * axis +: 24];
-            wire signed [35:0] low = d * $signed({1'b0, d[11:0]});
-            wire signed [35:0] high = d * $signed(d[23:12]);
+            wire signed [31:0] part0 = d * $signed({1'b0, d[7:0]});
+            wire signed [31:0] part1 = d * $signed({1'b0, d[15:8]});
+            wire signed [31:0] part2 = d * $signed(d[23:16]);
 
             always @(posedge stage2_clk) begin
-                stage2_low[36 * axis +: 36] <= low;
-                stage2_high[36 * axis +: 36] <= high;
+                stage2_part[96 * axis +: 32] <= part0;
+                stage2_part[96 * axis + 32 +: 32] <= part1;
+                stage2_part[96 * axis + 64 +: 32] <= part2;
             end
         end
     endgenerate
@@ -143,9 +147,12 @@ module tile_front (
     // A square is at most 2^46, so 47 bits hold it.
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : g_square
-            wire [35:0] low = stage2_low[36 * axis +: 36];
-            wire [35:0] high = stage2_high[36 * axis +: 36];
-            wire [47:0] square = {high, 12'd0} + {{12{low[35]}}, low};
+            wire [31:0] part0 = stage2_part[96 * axis +: 32];
+            wire [31:0] part1 = stage2_part[96 * axis + 32 +: 32];
+            wire [31:0] part2 = stage2_part[96 * axis + 64 +: 32];
+            wire [47:0] square = {{16{part0[31]}}, part0}
+                               + {{8{part1[31]}}, part1, 8'd0}
+                               + {part2, 16'd0};
 
             always @(posedge stage3_clk) begin
                 stage3_square[47 * axis +: 47] <= square[46:0];

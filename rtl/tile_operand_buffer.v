@@ -1,4 +1,9 @@
-// Four-entry operand FIFO for pairs whose table lookup is out.
+// Four-entry operand FIFO for pairs whose table lookup is out. The head entry
+// is copied into its own register, with three times its fraction, so the
+// first Horner steps read registers instead of the pointer mux. The copy is
+// reloaded in the cycle after the read pointer moves or an entry is written.
+// It is settled two cycles after either, while the next take comes at least
+// four cycles after the last one and after the entry's write.
 module tile_operand_buffer (
     input clk,
     input reset_n,
@@ -8,7 +13,8 @@ module tile_operand_buffer (
     input [112:0] write_data,
     input read,
     output empty,
-    output [112:0] head
+    output [112:0] head,
+    output [17:0] head_triple
 );
 
     reg [2:0] write_pointer;
@@ -58,6 +64,34 @@ module tile_operand_buffer (
         end
     endgenerate
 
-    assign head = entries[113 * read_pointer[1:0] +: 113];
+    // head copy
+    reg head_load;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            head_load <= 1'b0;
+        else
+            head_load <= read | write_slot;
+    end
+
+    wire head_clk;
+    reg [112:0] head_q;
+    reg [17:0] head_triple_q;
+    wire [112:0] selected = entries[113 * read_pointer[1:0] +: 113];
+
+    clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_load),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_q <= selected;
+        head_triple_q <= {2'b0, selected[15:0]} + {1'b0, selected[15:0], 1'b0};
+    end
+
+    assign head = head_q;
+    assign head_triple = head_triple_q;
 
 endmodule

@@ -11,13 +11,15 @@ module tile_spline (
     input [127:0] coefficient,
     input pass_two,
     input [15:0] fraction,
+    input [17:0] triple_fraction,
+    input [15:0] lead_coefficient,
     input [23:0] fprime_j,
     input [71:0] delta,
     input [23:0] fprime_i,
     output density_valid,
     output [23:0] density_term,
     output force_valid,
-    output [23:0] force_factor,
+    output [71:0] force_factor,
     output [71:0] force_delta,
     output saturation
 );
@@ -40,11 +42,11 @@ module tile_spline (
     wire [5:1] pair_pipe = density_pipe | force_pipe[5:1];
 
     // coefficient selection
+    // lead_coefficient is c3 or p3, selected as the word entered coef_q.
     wire [63:0] spline = pass_two ? coefficient[63:0] : coefficient[127:64];
     wire [15:0] density_c3 = coefficient[127:112];
     wire [15:0] density_c2 = coefficient[111:96];
     wire [15:0] density_c1 = coefficient[95:80];
-    wire [17:0] triple_c3 = {{2{density_c3[15]}}, density_c3} + {density_c3[15], density_c3, 1'b0};
 
     // operands held from R+1 to R+4
     wire take_clk;
@@ -87,21 +89,39 @@ module tile_spline (
 
     horner_step u_spline_step1 (
         .clk(take_clk),
-        .value({spline[63:48], 8'd0}),
+        .value({lead_coefficient, 8'd0}),
         .fraction(fraction),
         .addend({spline[47:32], 8'd0}),
         .result(spline_h2),
         .saturated(spline_saturated1)
     );
 
-    horner_step u_derivative_step1 (
-        .clk(derivative_clk),
-        .value({triple_c3, 6'd0}),
-        .fraction(fraction),
-        .addend({density_c2[15], density_c2, 7'd0}),
-        .result(derivative_g1),
-        .saturated(derivative_saturated1)
-    );
+    // derivative first step
+    // g2 * f = (3 * c3 * 2^6) * f is formed as c3 * (3 * f) * 2^6, which is
+    // exact, so no adder stands in front of the product. The product is split
+    // at bit 9 of 3f, and bits 8:0 of the low half cannot carry into bit 10.
+    wire signed [15:0] c3 = density_c3;
+    wire signed [24:0] triple_high = c3 * $signed({1'b0, triple_fraction[17:9]});
+    wire signed [24:0] triple_low = c3 * $signed({1'b0, triple_fraction[8:0]});
+    reg [24:0] derivative_high_q;
+    reg [15:0] derivative_low_q;
+    reg [15:0] derivative_c2_q;
+    reg [15:0] derivative_fraction_q;
+
+    always @(posedge derivative_clk) begin
+        derivative_high_q <= triple_high;
+        derivative_low_q <= triple_low[24:9];
+        derivative_c2_q <= density_c2;
+        derivative_fraction_q <= fraction;
+    end
+
+    // sum, halve and saturate
+    wire [25:0] derivative_total = {derivative_high_q[24], derivative_high_q}
+                                 + {{10{derivative_low_q[15]}}, derivative_low_q}
+                                 + {{2{derivative_c2_q[15]}}, derivative_c2_q, 8'd0};
+
+    assign derivative_saturated1 = derivative_total[25] ^ derivative_total[24];
+    assign derivative_g1 = derivative_saturated1 ? {derivative_total[25], {23{~derivative_total[25]}}} : derivative_total[24:1];
 
     wire step1_clk;
     reg [23:0] spline_h2_q;
@@ -153,7 +173,7 @@ module tile_spline (
     horner_step u_derivative_step2 (
         .clk(derivative2_clk),
         .value(derivative_g1_q),
-        .fraction(fraction_q),
+        .fraction(derivative_fraction_q),
         .addend({{2{density_c1_q[15]}}, density_c1_q, 6'd0}),
         .result(derivative_g0),
         .saturated(derivative_saturated2)
@@ -175,6 +195,14 @@ module tile_spline (
         derivative_g0_q <= derivative_g0;
     end
 
+    // The third step reads its own copy of the fraction, taken from the
+    // first while the second step runs, so each copy drives fewer products.
+    reg [15:0] last_fraction_q;
+
+    always @(posedge spline2_clk) begin
+        last_fraction_q <= fraction_q;
+    end
+
     // third step, R+4 to R+6
     wire spline3_clk;
     wire [23:0] spline_h0;
@@ -190,7 +218,7 @@ module tile_spline (
     horner_step u_spline_step3 (
         .clk(spline3_clk),
         .value(spline_h1_q),
-        .fraction(fraction_q),
+        .fraction(last_fraction_q),
         .addend({spline0_q, 8'd0}),
         .result(spline_h0),
         .saturated(spline_saturated3)
@@ -202,7 +230,8 @@ module tile_spline (
     // scale partial products and force operands, R+5
     wire scale_clk;
     reg [23:0] scale_low_q;
-    reg [36:0] scale_high_q;
+    reg [31:0] scale_middle_q;
+    reg [32:0] scale_high_q;
     reg [71:0] force_delta_q;
 
     clock_gate u_gate_scale (
@@ -212,13 +241,16 @@ module tile_spline (
         .gated_clk(scale_clk)
     );
 
-    // Bits 11:0 of the low half cannot carry into bit 23, so they are not kept.
+    // S * g0 is split into three products of g0 with eight or nine bits of S.
+    // Bits 7:0 of the low part cannot carry into bit 8, so they are not kept.
     wire signed [23:0] g0 = derivative_g0_q;
-    wire signed [35:0] scale_low = g0 * $signed({1'b0, fprime_sum_q[11:0]});
-    wire signed [36:0] scale_high = g0 * $signed(fprime_sum_q[24:12]);
+    wire signed [31:0] scale_low = g0 * $signed({1'b0, fprime_sum_q[7:0]});
+    wire signed [31:0] scale_middle = g0 * $signed({1'b0, fprime_sum_q[15:8]});
+    wire signed [32:0] scale_high = g0 * $signed(fprime_sum_q[24:16]);
 
     always @(posedge scale_clk) begin
-        scale_low_q <= scale_low[35:12];
+        scale_low_q <= scale_low[31:8];
+        scale_middle_q <= scale_middle;
         scale_high_q <= scale_high;
         force_delta_q <= delta_q;
     end
@@ -226,10 +258,12 @@ module tile_spline (
     assign force_delta = force_delta_q;
 
     // scaled derivative and P, R+6
-    wire [37:0] scale_total = {scale_high_q[36], scale_high_q} + {{14{scale_low_q[23]}}, scale_low_q};
-    wire [26:0] scale_shifted = scale_total[37:11];
-    wire scale_saturated = ~((&scale_shifted[26:23]) | ~(|scale_shifted[26:23]));
-    wire [23:0] scale_clipped = scale_saturated ? {scale_shifted[26], {23{~scale_shifted[26]}}} : scale_shifted[23:0];
+    wire [40:0] scale_total = {scale_high_q, 8'd0}
+                            + {{9{scale_middle_q[31]}}, scale_middle_q}
+                            + {{17{scale_low_q[23]}}, scale_low_q};
+    wire [25:0] scale_shifted = scale_total[40:15];
+    wire scale_saturated = ~((&scale_shifted[25:23]) | ~(|scale_shifted[25:23]));
+    wire [23:0] scale_clipped = scale_saturated ? {scale_shifted[25], {23{~scale_shifted[25]}}} : scale_shifted[23:0];
 
     wire value_clk;
     reg [23:0] pair_value_q;
@@ -252,22 +286,30 @@ module tile_spline (
     wire factor_saturated = factor_sum[24] ^ factor_sum[23];
     wire [23:0] factor_clipped = factor_saturated ? {factor_sum[24], {23{~factor_sum[24]}}} : factor_sum[23:0];
 
-    wire factor_clk;
-    reg [23:0] factor_q;
+    // T is kept once for each axis, each copy behind its own clock gate so
+    // that synthesis does not merge them, to split the load of the products.
+    genvar axis;
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : g_factor
+            wire factor_clk;
+            reg [23:0] factor_q;
 
-    clock_gate u_gate_factor (
-        .clk(clk),
-        .enable(force_pipe[6]),
-        .test_enable(scan_en),
-        .gated_clk(factor_clk)
-    );
+            clock_gate u_gate_factor (
+                .clk(clk),
+                .enable(force_pipe[6]),
+                .test_enable(scan_en),
+                .gated_clk(factor_clk)
+            );
 
-    always @(posedge factor_clk) begin
-        factor_q <= factor_clipped;
-    end
+            always @(posedge factor_clk) begin
+                factor_q <= factor_clipped;
+            end
+
+            assign force_factor[24 * axis +: 24] = factor_q;
+        end
+    endgenerate
 
     assign force_valid = force_pipe[7];
-    assign force_factor = factor_q;
 
     // saturation events
     assign saturation = (pair_pipe[1] & spline_saturated1)

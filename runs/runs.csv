@@ -5,3 +5,13 @@ tile-03,tile,7858d41,place,-7.8,-103.6,5.3,,,6885,hop-input hold repaired; suppl
 tile-04,tile,7858d41,place,-7.8,-103.6,5.3,,,6885,tile_col bounded by set_max_delay; views written
 tile-05,tile,bcf2e51,cts,-47.1,-6002,9.9,,,7104,scan chains stitched by location; scan_en setup cut in the flow
 tile-06,tile,bcf2e51,final,-30.0,-1834,1.5,0,0,7101,routed to M6; sign-off FAIL on slack crossings gatesim and record
+tile-07,tile,,place,22.7,0,5.4,,,7151,products split and buffer head registered in the RTL; placement setup repair to 30 ps
+tile-08,tile,,final,9.9,0,-1.0,0,0,7334,routed; sign-off FAIL on slack (hold on two hop inputs) and record
+cluster-01,cluster,,place,-410.1,-173536,11.6,0,,5724,first spine RTL with the tile views; ABC area script; no setup repair at placement
+cluster-02,cluster,,place,-328.9,-97147,11.6,,,,setup repair after resizing; two fabric pins past the notch edge
+cluster-03,cluster,,place,-312.6,-108444,7.7,,,5729,fabric pins along the whole notch edge; floorplan and stage checks pass
+cluster-04,cluster,,place,-233.8,-61701,,,,,ABC speed script
+cluster-05,cluster,,place,-36.1,-38.3,-13.4,0,,5575,SLVT open to synthesis; scan_en unbuffered (7743 SE pins at 90.8 ns slew)
+cluster-06,cluster,,place,-1127.2,-674578,,,,,scan_en free in the flow and timed in one compute cycle
+cluster-07,cluster,,place,-196.5,-3143,-16.3,,,,scan_en multicycle of 11; spine logic spread into the tile array's channels
+cluster-08,cluster,,place,-34.1,-498.6,-12.3,0,,5408,soft blockage over the tile array; three columns; tile 144.72 um wide

@@ -16,8 +16,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tile/stitch.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tile/clock_repair.tcl
-# Hold inside the tile reads 4 to 6 ps worse in flat timing of the cluster.
-export HOLD_SLACK_MARGIN = 10
+# Hold on the hop inputs lost 9 to 11 ps between global route and sign-off
+# in runs 06 and 07, and reads 4 to 6 ps worse in flat timing of the
+# cluster, so repair works to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tile/figures.tcl
