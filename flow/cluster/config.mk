@@ -64,7 +64,9 @@ export MACRO_ROWS_HALO_X = $(CLUSTER_SRAM_HALO)
 export MACRO_ROWS_HALO_Y = $(CLUSTER_SRAM_HALO)
 
 # Placement
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement stopped in its buffering on a port net (RSZ-2008) with
+# some tile views, so the spine is placed by wirelength and repaired afterwards.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/release_bend.tcl
