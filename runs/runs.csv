@@ -15,3 +15,4 @@ cluster-05,cluster,,place,-36.1,-38.3,-13.4,0,,5575,SLVT open to synthesis; scan
 cluster-06,cluster,,place,-1127.2,-674578,,,,,scan_en free in the flow and timed in one compute cycle
 cluster-07,cluster,,place,-196.5,-3143,-16.3,,,,scan_en multicycle of 11; spine logic spread into the tile array's channels
 cluster-08,cluster,,place,-34.1,-498.6,-12.3,0,,5408,soft blockage over the tile array; three columns; tile 144.72 um wide
+cluster-09,cluster,a1afbc4,place,-72.2,-2521,,,,,clean clone; placed by wirelength after RSZ-2008 in timing-driven placement; 125.28 um tile views
