@@ -32,7 +32,7 @@ mutants:
 early: tile-place cluster-synth
 	$(SIGNOFF) run signoff/tile.toml --early build/flow_tile/results/asap7/eam_tile/base/3_place.odb \
 	    --out build/signoff/tile-early
-	$(SIGNOFF) run signoff/cluster.toml --early build/flow_cluster/results/asap7/eam_cluster/base/1_synth.v \
+	$(SIGNOFF) run signoff/cluster.toml --early build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v \
 	    --out build/signoff/cluster-early
 
 ci:

@@ -3,16 +3,18 @@ Cluster runs 04 to 08: speed mapping, SLVT in synthesis, scan enable
 
 Runs 01 to 03 stayed 300 ps or more short on the spine's control cones. These
 runs changed the mapping, the scan enable net and the placement of the spine
-logic, and ended within the placement target (WNS no worse than -45 ps at SS).
+logic, and run 08 ended within the placement target (WNS no worse than -45 ps
+at SS) with timing-driven global placement.
 
 Mapping
 -------
 
-We compared mappings by synthesis alone, with setup slack at SS and no wires,
-on the spine RTL of 8d9b3bc (four columns). Unlike the tile's products, the
-spine's control cones map much better with ABC's speed script than with its
-"area" script (``ABC_AREA = 1``), which had left the netlist 566 ps short.
-Booth multipliers made the embedding evaluator's Horner products slower.
+We compared mappings by synthesis alone, with setup slack at SS and no wires.
+On the spine RTL of the time the "area" script (``ABC_AREA = 1``) had left the
+netlist 566 ps short on the control cones and the speed script 161 ps, so run
+04 took the speed script. The table holds the later comparison on the spine
+RTL of 8d9b3bc (four columns), where Booth multipliers made the embedding
+evaluator's Horner products slower and SLVT met the clock.
 
 ================================  =======  ============  =========  ==========
 synthesis                         cells    area um2      worst ps   TNS ps
@@ -25,8 +27,8 @@ speed script, LVT and SLVT         31,162       4,470.3     +102.8           0
 Run 04 took the speed script and placed at -233.8 ps (TNS -61,701 ps) on the
 RTL of the time. Two further placements ran when the report targets found new
 spine RTL and new tile views behind their stamps. The later one, on the RTL
-just before 8d9b3bc, placed at -85.2 ps (TNS -1,735 ps), with the embedding evaluator's third
-Horner product on top. Run 05 opened SLVT to synthesis as well. Synthesis put
+just before 8d9b3bc, placed at -85.2 ps (TNS -1,735 ps), with the embedding
+evaluator's third Horner product on top. Run 05 opened SLVT to synthesis as well. Synthesis put
 10.0% of the cells in SLVT, and the placed cluster had 4.7%, far below the 25%
 cap::
 
@@ -51,6 +53,11 @@ for it 589 ps ahead of its clock, so the cluster fell to -1,127 ps::
     -589.0   81.9   library setup time
               -732.3   slack (VIOLATED)   g_row[3].g_col[3].u_tile/scan_en
 
+Between runs 06 and 07 the working configuration went back to the "area"
+script, since the spine RTL of 8d9b3bc no longer had the 50-cell control
+cones, and to three columns with the tile views of the time (144.72 x 84.24
+um). Runs 07 and 08 both ran with these.
+
 Since ``scan_en`` changes only while shift runs both clocks at 10 ns, run 07
 gave its paths eleven compute cycles (a multicycle of 11 for setup, and 10 for
 hold so that hold stays at the launching edge). The net was buffered with no
@@ -65,9 +72,8 @@ Array blockage
 Run 08 puts a soft blockage over the whole tile array east of the gap
 (``array_blockage.tcl``, after the macro step, whose area check counts a soft
 blockage as full). Global placement keeps the spine logic in the spine, and
-legalization, repair and later the clock tree may still use the channels. The
-same run also took the three-column cluster and the tile views of the time
-(144.72 x 84.24 um), so its figures are not a clean comparison with run 07::
+legalization, repair and later the clock tree may still use the channels.
+Everything else is as in run 07::
 
     wns max -34.11
     tns max -498.63
@@ -92,7 +98,8 @@ row 3's buses fan out to the pins of tile (3,0)::
 =============================  =================  ================  ==================
 figure                         run 05             run 07            run 08
 =============================  =================  ================  ==================
-columns, tile width            4, 125.28 um       4, 125.28 um      3, 144.72 um
+ABC script                     speed              area              area
+columns, tile width            4, 125.28 um       3, 144.72 um      3, 144.72 um
 scan enable                    constant           free, 11 cycles   free, 11 cycles
 array blockage                 no                 no                soft
 WNS / TNS at SS, placed        -36.1 / -38.3      -196.5 / -3,143   -34.1 / -498.6

@@ -36,9 +36,9 @@ figure                          run 08 (timing-driven)   run 09 (wirelength)
 tile views                      144.72 um tile, placed   125.28 um tile, placed
 die                             526.6 x 365.0 um         468.3 x 365.0 um
 WNS / TNS at SS, placed         -34.1 / -498.6 ps        -72.2 / -2,521 ps
-floorplan checks                not run                  all passed
+floorplan checks                all passed               all passed
 ==============================  =======================  =======================
 
-Placement by wirelength misses the 5% target by 27 ps on these views. The
-committed flow with the committed, wider tile has not been measured, and
-the cause of RSZ-2008 on that port net was not found.
+Placement by wirelength misses the 5% target by 27 ps on these views. Run
+10 measured the committed flow with the committed, wider tile. The cause of
+RSZ-2008 on that port net was not found.

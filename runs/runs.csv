@@ -13,6 +13,7 @@ cluster-03,cluster,,place,-312.6,-108444,7.7,,,5729,fabric pins along the whole 
 cluster-04,cluster,,place,-233.8,-61701,,,,,ABC speed script
 cluster-05,cluster,,place,-36.1,-38.3,-13.4,0,,5575,SLVT open to synthesis; scan_en unbuffered (7743 SE pins at 90.8 ns slew)
 cluster-06,cluster,,place,-1127.2,-674578,,,,,scan_en free in the flow and timed in one compute cycle
-cluster-07,cluster,,place,-196.5,-3143,-16.3,,,,scan_en multicycle of 11; spine logic spread into the tile array's channels
-cluster-08,cluster,,place,-34.1,-498.6,-12.3,0,,5408,soft blockage over the tile array; three columns; tile 144.72 um wide
+cluster-07,cluster,,place,-196.5,-3143,-16.3,,,,scan_en multicycle of 11; ABC area script; three columns; spine logic spread into the tile array's channels
+cluster-08,cluster,,place,-34.1,-498.6,-12.3,0,,5408,soft blockage over the tile array; ABC area script; three columns; tile 144.72 um wide
 cluster-09,cluster,a1afbc4,place,-72.2,-2521,,,,,clean clone; placed by wirelength after RSZ-2008 in timing-driven placement; 125.28 um tile views
+cluster-10,cluster,,place,-44.1,-1339,-15.7,0,,5568,committed flow placed by wirelength; 144.72 um tile; 59 slew misses on a scan_en branch

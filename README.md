@@ -20,14 +20,14 @@ Not signed off. The RTL, the reference model, the testbench and both levels'
 constraints and floorplans are in. The tile is routed to GDS and its full
 `signoff run` passes every check but hold at FF (−1.0 ps on two hop inputs)
 and the record, both listed in `signoff/pending`. The cluster is placed with
-three columns but not yet routed, and its full sign-off has not been run.
+three columns, within 5% of the period, but not yet routed, and its full sign-off has not been run.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | step cycles (`bench_step_cycles`) | at most 2,150 | 2,137 | 042039d, `signoff run --only bench`, and tile-08 |
 | tile setup at SS, 889 ps, 27 ps uncertainty, 5% OCV | 0 ps | +9.9 ps routed, +22.7 ps placed | 042039d, runs tile-08 (full sign-off) and tile-07 |
 | tile hold at FF, 8 ps uncertainty | 0 ps | −1.0 ps (2 of 6,430 endpoints), open | 042039d, tile-08 |
-| cluster setup at SS, placed | within 5% (−45 ps) | −34.1 ps with timing-driven placement; −72.2 ps placed by wirelength with the earlier tile's views | cluster-08 (views of 042039d's tile, flow of dee2441); a1afbc4 in a clean clone |
+| cluster setup at SS, placed | within 5% (−45 ps) | −44.1 ps by wirelength; −34.1 ps with timing-driven placement | a1afbc4, run cluster-10; cluster-08 |
 | tile utilization | 58% | 58% at the floorplan, 60.9% routed | 042039d, tile-08 |
 | channels | at most 10 um | 6.05 to 9.67 um | a1afbc4, cluster floorplan check in a clean clone |
 | SLVT share | at most 25% | tile 1.1% routed | 042039d, tile-08 |
@@ -68,10 +68,11 @@ from 125.28 to 144.72 um.
 ### Open
 - Tile hold at FF, −1.0 ps on two hop inputs; the backend's hold margin is
   now 20 ps and has not been run.
-- The cluster placed at the committed settings with the committed tile's
-  views: not measured. Timing-driven placement met the 5% target but stopped
-  in CI with the earlier tile's views (RSZ-2008), so the committed flow
-  places by wirelength.
+- The cluster meets the 5% target at placement by only 0.9 ps (−44.1 ps,
+  worst path from `fab_out_ready` into the output register). Timing-driven
+  placement gave −34.1 ps but stopped with RSZ-2008 on the earlier tile's
+  views, so the committed flow places by wirelength. Hold before the clock
+  tree is −15.7 ps at FF.
 - The cluster's clock tree, routing, GDS and full sign-off; flat timing of
   every tile hop at both corners; flat skew; the scan shift simulation.
 - `runs/signoff.csv` (the record check) has no row yet.
