@@ -40,7 +40,7 @@ three columns, within 5% of the period, but not yet routed, and its full sign-of
 | cluster IR drop, layers, DRC, LVS | 2.0%, M7 | not run (cluster not routed) | |
 | tile cells | 22,000 estimated | 54,714 logic cells (size check passes: at most 66,000 against the specification's 44,000) | 042039d, tile-08 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 90%; lines and branches 100% | 042039d, tile-08 |
-| cluster mutants, coverage | 85% and 70%; 90% | 28 of 30 and 19 of 20; lines and branches 100% | 8d9b3bc with the bench of its successor, `--only mutants,coverage` |
+| cluster mutants, coverage | 85% and 70%; 90% | 28 of 30 and 19 of 20; lines and branches 100% (coverage on 8d9b3bc's RTL) | 042039d, `--only mutants`; coverage by the verification run before it |
 
 The tile figures of tile-08 come from `signoff run signoff/tile.toml` on the
 routed tile; placed figures from the flow's own reports, recorded in
