@@ -32,8 +32,10 @@ port                 dir   width   clock      use
 
 Scan chains 0 to 31 are the row chains, chain ``8r + k`` running through chain
 ``k`` of every tile of row ``r`` from west to east. Chains 32 to 37 are the
-spine's compute chains and chains 38 and 39 its ring chains. In the RTL the
-chains are not stitched and ``scan_out`` is driven low.
+spine's compute chains and chains 38 and 39 its ring chains. The RTL joins
+each row chain through its tiles to its ``scan_out`` bit. The spine's chains
+are stitched after placement, and their ``scan_out`` bits are driven low in the
+RTL.
 
 The chains invert at every flop, because the kit's scan flop has only an
 inverted output. Counting flops from 1 at ``scan_in``, flop i holds the bit

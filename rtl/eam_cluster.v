@@ -27,7 +27,9 @@ module eam_cluster #(
     output [39:0] scan_out
 );
 
-    assign scan_out = 40'd0;
+    // The spine's chains 32 to 39 are stitched after placement.
+    wire [31:0] row_scan_out;
+    assign scan_out = {8'd0, row_scan_out};
 
     // resets
     wire compute_rst_n;
@@ -549,6 +551,7 @@ module eam_cluster #(
             assign edge_res_kind[2 * r +: 2] = res_kind[1:0];
             assign edge_res_sat[r] = res_sat[0];
             assign edge_res_data[48 * r +: 48] = res_data[47:0];
+            assign row_scan_out[8 * r +: 8] = scan_chain[8 * COLUMNS +: 8];
 
             genvar c;
             for (c = 0; c < COLUMNS; c = c + 1) begin : g_col
