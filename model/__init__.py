@@ -4,6 +4,8 @@ from .arith import (
     accumulate,
     cubic,
     cubic_derivative,
+    cubic_steps,
+    derivative_steps,
     horner_step,
     saturate,
     scale_term,

@@ -45,24 +45,36 @@ def horner_step(value, fraction, addend):
     return saturate(((value * fraction) >> 16) + addend, 24)
 
 
-def cubic(coefficients, fraction):
-    """Density, pair and embedding cubic from (c3, c2, c1, c0)."""
+def cubic_steps(coefficients, fraction):
+    """Cubic from (c3, c2, c1, c0), with the flag of each of its three steps."""
     c3, c2, c1, c0 = coefficients
     value = c3 << 8
-    saturated = False
+    flags = []
     for coefficient in (c2, c1, c0):
         value, flag = horner_step(value, fraction, coefficient << 8)
-        saturated = saturated or flag
-    return value, saturated
+        flags.append(flag)
+    return value, flags
 
 
-def cubic_derivative(coefficients, fraction):
-    """Derivative quadratic g0 from the density word's (c3, c2, c1, c0)."""
+def cubic(coefficients, fraction):
+    """Density, pair and embedding cubic from (c3, c2, c1, c0)."""
+    value, flags = cubic_steps(coefficients, fraction)
+    return value, any(flags)
+
+
+def derivative_steps(coefficients, fraction):
+    """Derivative g0 from the density word's (c3, c2, c1, c0), with the flag of each step."""
     c3, c2, c1, _ = coefficients
     g2 = (3 * c3) << 6
     g1, flag1 = horner_step(g2, fraction, c2 << 7)
     g0, flag0 = horner_step(g1, fraction, c1 << 6)
-    return g0, flag1 or flag0
+    return g0, [flag1, flag0]
+
+
+def cubic_derivative(coefficients, fraction):
+    """Derivative quadratic g0 from the density word's (c3, c2, c1, c0)."""
+    value, flags = derivative_steps(coefficients, fraction)
+    return value, any(flags)
 
 
 def fprime_sum(fprime_i, fprime_j):

@@ -5,7 +5,8 @@ from dataclasses import dataclass, field
 from .arith import (
     accumulate,
     cubic,
-    cubic_derivative,
+    cubic_steps,
+    derivative_steps,
     fits,
     fprime_sum,
     high_coefficients,
@@ -113,6 +114,12 @@ def pair_geometry(own, candidate, cutoff, shift):
 
 # Atom tile
 
+# places of the tile that can saturate, in the order of its pipeline
+SPLINE_SITES = ("spline step 1", "spline step 2", "spline step 3")
+DERIVATIVE_SITES = ("derivative step 1", "derivative step 2")
+PRODUCT_SITES = ("scale", "factor", "force x", "force y", "force z")
+
+
 class Tile:
     def __init__(self, row, column):
         self.row = row
@@ -122,6 +129,7 @@ class Tile:
         self.forces = [0, 0, 0]
         self.fprime = 0
         self.saturated = False
+        self.saturation_sites = set()
         self.accepted = [0, 0]
 
     @property
@@ -133,17 +141,25 @@ class Tile:
         self.density = 0
         self.forces = [0, 0, 0]
         self.saturated = False
+        self.saturation_sites = set()
         self.accepted = [0, 0]
 
     def load_fprime(self, fprime):
         self.fprime = fprime
 
+    def note_saturation(self, sites, flags):
+        """Sticky flag, and the names of the places that saturated since OWN."""
+        for site, flag in zip(sites, flags):
+            if flag:
+                self.saturated = True
+                self.saturation_sites.add(site)
+
     def pass_one(self, record, table, config):
         pair = pair_geometry(self.position, (record.x, record.y, record.z), config.cutoff, config.shift)
         if not pair.accepted:
             return pair
-        term, flag = cubic(high_coefficients(table[pair.index]), pair.fraction)
-        self.saturated = self.saturated or flag
+        term, flags = cubic_steps(high_coefficients(table[pair.index]), pair.fraction)
+        self.note_saturation(SPLINE_SITES, flags)
 
         # 256 terms of 24 bits cannot leave 32 bits
         self.density = to_signed(self.density + term, 32)
@@ -155,15 +171,15 @@ class Tile:
         if not pair.accepted:
             return pair
         word = table[pair.index]
-        pair_term, pair_flag = cubic(low_coefficients(word), pair.fraction)
-        g0, slope_flag = cubic_derivative(high_coefficients(word), pair.fraction)
+        pair_term, pair_flags = cubic_steps(low_coefficients(word), pair.fraction)
+        g0, slope_flags = derivative_steps(high_coefficients(word), pair.fraction)
         scaled, scale_flag = scale_term(fprime_sum(self.fprime, record.fprime), g0)
         factor, factor_flag = pair_factor(pair_term, scaled)
-        flags = [pair_flag, slope_flag, scale_flag, factor_flag]
+        flags = pair_flags + slope_flags + [scale_flag, factor_flag]
         for axis, difference in enumerate((pair.dx, pair.dy, pair.dz)):
             self.forces[axis], flag = accumulate(self.forces[axis], factor * difference)
             flags.append(flag)
-        self.saturated = self.saturated or any(flags)
+        self.note_saturation(SPLINE_SITES + DERIVATIVE_SITES + PRODUCT_SITES, flags)
         self.accepted[1] += 1
         return pair
 
@@ -205,6 +221,7 @@ class StepResult:
     clamped: dict = field(default_factory=dict)
     evaluator_saturated: dict = field(default_factory=dict)
     tile_saturated: dict = field(default_factory=dict)
+    saturation_sites: dict = field(default_factory=dict)
     accepted: dict = field(default_factory=dict)
     forces: dict = field(default_factory=dict)
     fprime_words: list = field(default_factory=list)
@@ -308,6 +325,7 @@ class Cluster:
         for atom, tile in self.tiles.items():
             result.forces[atom] = tuple(tile.result(select) for select in (1, 2, 3))
             result.tile_saturated[atom] = tile.saturated
+            result.saturation_sites[atom] = frozenset(tile.saturation_sites)
             result.accepted[atom] = tuple(tile.accepted)
         for row in range(ROWS):
             triples = [result.forces[4 * row + column] for column in range(self.config.columns)]

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from math import isqrt, sqrt
 
 from .arith import high_coefficients, table_word, to_signed
-from .cluster import Cluster, Config, atoms, fprime_order, pair_geometry
+from .cluster import PRODUCT_SITES, Cluster, Config, atoms, fprime_order, pair_geometry
 from .fabric import NO_DEPENDENCY, Candidate, own_candidate, plan_step
 from .prng import SplitMix
 from .records import LIST1, LIST2, is_terminator, unpack_record
@@ -567,6 +567,119 @@ def case_extremes(columns):
     return case
 
 
+# Saturation in one place
+
+SATURATION_SHIFT = 23
+SATURATION_ESHIFT = 4
+FPRIME_ALL = 0x040000
+SLOPE_UP = 20
+SLOPE_DOWN = 21
+SPLINE_STEP2 = (40, 41)
+SPLINE_STEP3 = (60, 61)
+SPECIAL = (SLOPE_UP, SLOPE_DOWN) + SPLINE_STEP2 + SPLINE_STEP3
+
+
+def saturation_table():
+    prng = SplitMix(0x5A7)
+    words = [random_word(prng, 0x0800) for _ in range(128)]
+
+    # every density gives the same F', and no F' saturates
+    for _ in range(128):
+        words.append(table_word(high_coefficients(random_word(prng, 0x1000)), (0, 0, 0, FPRIME_ALL >> 8)))
+
+    # g0 leaves the 24-bit range upwards or downwards above fraction 0xE800
+    words[SLOPE_UP] = table_word((MAX16, 10000, MAX16, 0), (0, 0, 0, 0x0100))
+    words[SLOPE_DOWN] = table_word((MIN16, -10000, MIN16, 0), (0, 0, 0, 0x0100))
+
+    # Only the second step of the density cubic, or of the pair cubic, saturates above fraction 0x8000.
+    words[SPLINE_STEP2[0]] = table_word((0, 0x4000, 0x6000, -0x4000), (0, 0, 0, 0x0100))
+    words[SPLINE_STEP2[1]] = table_word((0, 0, 0x0100, 0x0100), (0, 0x4000, 0x6000, -0x4000))
+
+    # Only the third step saturates. A negative g0 keeps T below the limit when P saturates.
+    words[SPLINE_STEP3[0]] = table_word((0, 0, 0x4000, 0x6000), (0, 0, 0, 0x0100))
+    words[SPLINE_STEP3[1]] = table_word((0, 0, -0x0100, 0x0100), (0, 0, 0x4000, 0x6000))
+    return words
+
+
+def axial(prng, index, fraction, axis=None):
+    """Offset along one axis whose r^2 >> 23 has this index and about this fraction."""
+    offset = [0, 0, 0]
+    offset[prng.below(3) if axis is None else axis] = isqrt((index << 39) + (fraction << 23)) * prng.choice([1, -1])
+    return tuple(offset)
+
+
+def saturation_step(prng, cluster, chosen, covers):
+    """One step from chosen[atom] = [(index, fraction, axis, fprime), ...] near each tile."""
+    columns = cluster.config.columns
+    positions = {atom: (wrap(atom << 28), wrap(prng.next()), wrap(prng.next())) for atom in atoms(columns)}
+    candidates = []
+    for atom, pairs in chosen.items():
+        for index, fraction, axis, fprime in pairs:
+            offset = axial(prng, index, fraction, axis)
+            candidates.append(Candidate(*place(positions[atom], offset), atom=random_atom(prng, columns),
+                                        fprime=fprime, stale=prng.below(1 << 24)))
+    prng.shuffle(candidates)
+    plan = plan_step(cluster, positions, candidates)
+    result = plan.result
+    check(all(pair == (len(chosen[atom]), len(chosen[atom])) for atom, pair in result.accepted.items()),
+          "each pair must be accepted by its own tile alone")
+    check(all(value == FPRIME_ALL for value in result.fprimes.values()), "F' must be the table's constant")
+    check(not result.clamp and not any(result.evaluator_saturated.values()), "the evaluator must not clamp or saturate")
+    return Step(plan, covers)
+
+
+def plain_pair(prng):
+    index = prng.below(128)
+    while index in SPECIAL:
+        index = prng.below(128)
+    return (index, prng.below(1 << 16), None, None)
+
+
+def case_saturation(columns):
+    config = Config(1 << 46, SATURATION_SHIFT, SATURATION_ESHIFT, columns)
+    table = saturation_table()
+    cluster = Cluster(config, table)
+    prng = SplitMix(0x5A75)
+    existing = atoms(columns)
+    case = Case("saturation", "Steps in which the saturation of one step of the tile's arithmetic decides the "
+                "result. Tiles sit 2^28 apart in x, so each pair belongs to one tile, and every density gives "
+                f"F' = 0x{FPRIME_ALL:06x}.", config, table)
+
+    # g0 saturates both ways with F' sums of +-0x140000 and P = 0x10000, so its sign shows in fx and fy
+    chosen = {}
+    for atom in existing:
+        chosen[atom] = [(SLOPE_UP, 0xF000 + prng.below(0x0F00), 0, 0x100000),
+                        (SLOPE_DOWN, 0xF000 + prng.below(0x0F00), 1, -0x180000)]
+    step = saturation_step(prng, cluster, chosen, "g0 saturated upwards and downwards in every tile, "
+                           "with the scaled term unsaturated")
+    sites = step.plan.result.saturation_sites
+    check(all("derivative step 2" in sites[atom] and not sites[atom] & set(PRODUCT_SITES) for atom in existing),
+          "g0 must saturate in every tile, and nothing after it")
+    case.steps.append(step)
+
+    # The sticky SAT flag of the step comes from this one tile and this one step of its cubic.
+    for number, target in enumerate(existing):
+        chosen = {atom: [plain_pair(prng)] for atom in existing}
+        chosen[target] = [(SPLINE_STEP2[number % 2], 0x9000 + prng.below(0x6000), None, None)]
+        cubic = "density" if number % 2 == 0 else "pair"
+        step = saturation_step(prng, cluster, chosen, f"only the second step of the {cubic} cubic of "
+                               f"atom {target} saturates")
+        result = step.plan.result
+        check(result.flags == 2, "the step must saturate")
+        check(all(result.saturation_sites[atom] == ({"spline step 2"} if atom == target else set())
+                  for atom in existing), f"only atom {target} may saturate, in the second step")
+        case.steps.append(step)
+
+    chosen = {atom: [(SPLINE_STEP3[number % 2], 0x9000 + prng.below(0x6000), None, None)]
+              for number, atom in enumerate(existing)}
+    step = saturation_step(prng, cluster, chosen, "only the third step of the density or pair cubic "
+                           "saturates, in every tile")
+    check(all(sites == {"spline step 3"} for sites in step.plan.result.saturation_sites.values()),
+          "only the third steps may saturate")
+    case.steps.append(step)
+    return case
+
+
 # Shift range
 
 def random_table(seed):
@@ -613,6 +726,7 @@ CASES = [
     case_workload,
     case_short,
     case_extremes,
+    case_saturation,
     case_selfpairs,
     case_reload,
     case_early,

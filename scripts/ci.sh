@@ -23,9 +23,13 @@ signoff_run() {
 section "reference model"
 python3 -m pytest -q model/tests
 
-section "testbench on both levels"
-signoff_run tile-bench signoff/tile.toml --only lock,design,bench
-signoff_run cluster-bench signoff/cluster.toml --only lock,design,bench
+section "testbench and coverage on both levels"
+signoff_run tile-bench signoff/tile.toml --only lock,design,bench,coverage
+signoff_run cluster-bench signoff/cluster.toml --only lock,design,bench,coverage
+
+section "lookup round trip, with a probe bound into every tile"
+python3 tb/check_lookup.py
+python3 tb/check_lookup.py --self-test
 
 section "mutants"
 signoff_run tile-mutants signoff/tile.toml --only mutants -j 4

@@ -6,7 +6,7 @@ module eam_cluster_tb;
   timeprecision 1ps;
 
   localparam int WORD_LIMIT = 8192;
-  localparam int STEP_LIMIT = 16;
+  localparam int STEP_LIMIT = 32;
   localparam int FILE_LIMIT = 1024;
   localparam int PRINT_LIMIT = 60;
   localparam real RING_PERIOD_NS = 10.0;
@@ -142,6 +142,7 @@ module eam_cluster_tb;
   initial begin
     wait (finish_requested);
     repeat (40) @(posedge clk);
+    report_lookups();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -175,6 +176,65 @@ module eam_cluster_tb;
 
   function automatic logic [127:0] random_record();
     return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // lookup round trips
+
+  // The sign-off build has no probes, because its bench must not reach inside
+  // the design. tb/check_lookup.py builds the bench with tb/lookup_probe.sv,
+  // which binds a probe into every tile, and these functions then judge it.
+  string run_name = "";
+  bit lookups_armed = 1'b0;
+  int lookup_limit = 12;
+  int probe_count = 0;
+  bit probe_present [0:3][0:3];
+  int lookup_count [0:3][0:3];
+  int lookup_worst [0:3][0:3];
+
+  function automatic void note_probe(int row, int column, string path);
+    if (row < 0 || row > 3 || column < 0 || column > 3) begin
+      report_error($sformatf("no row and column in the tile path %s", path));
+      return;
+    end
+    probe_present[row][column] = 1'b1;
+    probe_count++;
+  endfunction
+
+  // The slot scheme fixes a lookup at 2c + 3 cycles, and at 2c + 5 in row 3 with the bend register.
+  function automatic void note_lookup(int row, int column, longint cycles);
+    int expected;
+    expected = 2 * column + 3 + (row == 3 ? 2 : 0);
+    if (cycles != expected) report_error($sformatf("lookup of tile (%0d, %0d) took %0d cycles, the tile pipeline gives %0d", row, column, cycles, expected));
+    lookup_count[row][column]++;
+    if (cycles > lookup_worst[row][column]) lookup_worst[row][column] = int'(cycles);
+  endfunction
+
+  function automatic void report_lookups();
+    int far;
+    if (probe_count == 0) return;
+    far = -1;
+    for (int column = 0; column < 4; column++) begin
+      if (probe_present[3][column]) far = column;
+    end
+    if (far < 0) begin
+      report_error("no lookup probe sits in row 3");
+      return;
+    end
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        if (lookup_worst[row][column] > lookup_limit) begin
+          report_error($sformatf("lookup round trip of tile (%0d, %0d) is %0d cycles, above the limit of %0d", row, column, lookup_worst[row][column], lookup_limit));
+        end
+      end
+    end
+    $display("LOOKUP tile (3, %0d): %0d lookups, worst %0d cycles; tile (0, %0d): %0d lookups, worst %0d cycles; limit %0d",
+             far, lookup_count[3][far], lookup_worst[3][far], far, lookup_count[0][far], lookup_worst[0][far], lookup_limit);
+    if (run_name == "workload") begin
+      if (lookup_count[3][far] == 0) report_error($sformatf("the workload made no lookup in tile (3, %0d)", far));
+      if (lookup_count[0][far] == 0) report_error($sformatf("the workload made no lookup in tile (0, %0d)", far));
+      $display("FIGURE lookup_round_trip_cycles %0d", lookup_worst[3][far]);
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -1069,6 +1129,7 @@ module eam_cluster_tb;
     repeat (2) @(posedge ring_clk);
     ring_checks_armed = 1'b1;
     repeat (60) @(posedge clk);
+    lookups_armed = 1'b1;
     #0.31;
     rst_n = 1'b1;
     compute_release_cycle = cycle;
@@ -1805,14 +1866,17 @@ module eam_cluster_tb;
     int first;
     int step;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("round_trip_limit=%d", lookup_limit));
+    run_name = test;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     $display("RUN test=%s clk period %0.3f ns", test, clock_period_ns);
 
     case (test)
       "short", "selfpairs", "reload": names = {test};
-      // random coefficients give negative density terms, which the tile's own runs need
-      "extremes": names = {"extremes", "lowshift"};
+      // The tile's own runs need the negative density terms of random coefficients and the
+      // steps of saturation whose SAT flag comes from one saturating step of one tile.
+      "extremes": names = {"extremes", "lowshift", "saturation"};
       "cases": names = {"early", "junk", "lowshift", "highshift"};
       "ring": names = {};
       default: names = {"workload"};

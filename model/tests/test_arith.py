@@ -4,6 +4,8 @@ from model.arith import (
     accumulate,
     cubic,
     cubic_derivative,
+    cubic_steps,
+    derivative_steps,
     fprime_sum,
     high_coefficients,
     horner_step,
@@ -89,6 +91,20 @@ def test_cubic_derivative_by_hand():
 def test_cubic_derivative_saturates():
     assert cubic_derivative((-0x8000, -0x8000, -0x8000, 0), 0xFFFF) == (MIN24, True)
     assert cubic_derivative((0x7FFF, 0x7FFF, 0x7FFF, 0), 0xFFFF) == (MAX24, True)
+
+
+def test_steps_flag_where_they_saturate():
+    # h2 = 0x400000, h1 = 0x400000 * 0.75 + 0x600000 saturates, h0 = 0x7FFFFF * 0.75 - 0x400000
+    assert cubic_steps((0, 0x4000, 0x6000, -0x4000), 0xC000) == (0x1FFFFF, [False, True, False])
+    assert cubic_steps((0, 0, 0x4000, 0x6000), 0xC000) == (MAX24, [False, False, True])
+    assert cubic_steps((1, 2, 3, 4), 0x8000) == (1568, [False, False, False])
+
+
+def test_derivative_steps_flag_where_they_saturate():
+    # g1 stays in range, g0 leaves it upwards or downwards
+    assert derivative_steps((0x7FFF, 10000, 0x7FFF, 0), 0xFF00) == (MAX24, [False, True])
+    assert derivative_steps((-0x8000, -10000, -0x8000, 0), 0xFF00) == (MIN24, [False, True])
+    assert derivative_steps((0x7FFF, 0x7FFF, 0x7FFF, 0), 0xFFFF) == (MAX24, [True, True])
 
 
 # Pass-two arithmetic

@@ -4,12 +4,12 @@ import os
 import pytest
 
 from model import make_cases
-from model.cluster import Cluster, Config, atoms
+from model.cluster import PRODUCT_SITES, Cluster, Config, atoms
 from model.records import LIST1, OWN, unpack_record
 from model.tables import read_table
 
 CASES = os.path.join(make_cases.REPOSITORY, "tests", "cases")
-NAMES = ["workload", "short", "extremes", "selfpairs", "reload"]
+NAMES = ["workload", "short", "extremes", "saturation", "selfpairs", "reload"]
 
 
 def read_words(path):
@@ -98,3 +98,18 @@ def test_workload_is_realistic():
 def test_extremes_reach_the_limits():
     flags = [result.flags for *_, result in replay("extremes")]
     assert flags == [3, 2, 2]
+
+
+def test_saturation_steps_have_one_source():
+    results = [result for *_, result in replay("saturation")]
+    existing = sorted(results[0].saturation_sites)
+    assert all(result.flags == 2 for result in results)
+    assert len(results) == len(existing) + 2
+
+    # g0 saturates in every tile, with nothing after it that could hide its value
+    assert all("derivative step 2" in sites and not sites & set(PRODUCT_SITES) for sites in results[0].saturation_sites.values())
+
+    for target, result in zip(existing, results[1:-1]):
+        assert not any(result.evaluator_saturated.values())
+        assert {atom: set(sites) for atom, sites in result.saturation_sites.items() if sites} == {target: {"spline step 2"}}
+    assert all(sites == {"spline step 3"} for sites in results[-1].saturation_sites.values())

@@ -189,6 +189,28 @@ def test_pair_term_plus_scaled_term_saturates():
     assert tile.saturated
 
 
+def test_saturation_sites_name_the_step():
+    config = Config(1 << 46, 23, 0)
+    table = blank_table()
+    # r^2 just below 2^39 * 1.75: index 1, fraction 0xBFFF
+    table[1] = table_word((0, 0x4000, 0x6000, -0x4000), (0, 0, 0x4000, 0x6000))
+    tile = Tile(0, 0)
+    tile.load_own(0, 0, 0)
+    offset = 980853
+    pair = pair_geometry((0, 0, 0), (offset, 0, 0), config.cutoff, config.shift)
+    assert (pair.index, pair.fraction) == (1, 0xBFFF)
+    tile.pass_one(unpack_record(pack_record(LIST1, x=offset)), table, config)
+    assert tile.saturation_sites == {"spline step 2"}
+
+    # P saturates in the third step, and T = P because S * g0 is below 2^23
+    tile.load_own(0, 0, 0)
+    tile.pass_two(unpack_record(pack_record(LIST2, x=offset, fprime=1)), table, config)
+    assert tile.saturation_sites == {"spline step 3"}
+    assert tile.saturated
+    tile.load_own(0, 0, 0)
+    assert tile.saturation_sites == set() and not tile.saturated
+
+
 def test_accumulators_saturate_over_256_extreme_pairs():
     config = Config(1 << 46, 23, 0)
     table = blank_table()
