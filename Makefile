@@ -11,6 +11,7 @@ all: ci
 
 include flow/tile/tile.mk
 -include flow/cluster/cluster.mk
+include flow/common/layout_checks.mk
 
 # reference model
 model-test:

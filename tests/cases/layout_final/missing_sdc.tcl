@@ -1,0 +1,2 @@
+# Constraints that cannot be read
+set ::env(SDC_FILE) [file join [file dirname [info script]] missing.sdc]
