@@ -40,7 +40,7 @@ RTL.
 The chains invert at every flop, because the kit's scan flop has only an
 inverted output. Counting flops from 1 at ``scan_in``, flop i holds the bit
 shifted in when i is odd and its inverse when i is even, and ``scan_out``
-gives the inverse of the last flop. Each tile chain has 350 or 351 flops.
+gives the inverse of the last flop. Each tile chain has 400 or 401 flops.
 
 Both streams follow the usual valid/ready rule: a word moves at a rising edge
 of ``clk`` at which valid and ready are both high. ``fab_out_valid`` and
