@@ -43,6 +43,12 @@ if {[info exists ::env(CLUSTER_SCAN_FREE)] && $::env(CLUSTER_SCAN_FREE)} {
   set_multicycle_path 11 -setup -from [get_ports scan_en]
   # The hold check stays at the launching edge.
   set_multicycle_path 10 -hold -from [get_ports scan_en]
+  # The ring flops take scan_en against ring_clk. Without this the compute-to-ring bound below would
+  # time their enable pins in one compute cycle.
+  set_input_delay {*}[at_mean_arrival ring_clk] -max 4500 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 } else {
   # scan_en is held low in func and high in shift, so each mode times only its own flop inputs.
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]

@@ -495,7 +495,9 @@ spine logic lies in the channels east of each SRAM column, whose rows stay at
 least 14 um long after the macro halos, and the floorplan script places taps
 in every channel row. The fabric ports are on the notch's north edge, the ring
 ports, clocks and resets on the north edge above the spine, and the scan ports
-on the north edge.
+on the north edge, but for the row chains' outputs. Each of those leaves on
+the east edge level with its last tile's scan output, since from the north
+edge the path from row 3 took 1.1 ns.
 
 Hop budget
 ~~~~~~~~~~
@@ -509,14 +511,25 @@ input delay of −30 ps, so the tile holds enough delay on them to cover up to
 Clock tree
 ----------
 
-``clk`` enters on the north edge and feeds a trunk down the spine's east edge
-to four row drivers. Each row driver feeds a matched tree to its tiles' clock
-pins and to its row-head registers, so neighbouring tiles diverge only below
-their row driver. The spine's registers are balanced to the tiles' insertion
-delay (250 ps at SS in the routed tile), and the SRAMs' clock pins hang on the
-register tree. The target is 100 ps of skew over every compute register of the
-cluster, measured flat. Inside the tile the tree is BUFx12 only, with 37 ps of
-skew at SS.
+``clk`` enters on the north edge above the spine. The tiles' tree is drawn
+by script from the placed tiles: a trunk runs along the channel above row 0
+to the channel between columns 0 and 1 and down it to the middle of the
+array, where a matched split feeds one driver for each row. Each row driver
+sits in the channel above the middle tile and has three equal branches of
+one buffer and about 75 um of wire each to its tiles' clock pins, the middle
+branch going out and back. Every tile pin is therefore the same number of
+buffers and about the same wire length from the port, and neighbouring tiles
+diverge only below their row driver. Buffers stand at most 100 um apart.
+
+The spine's registers get a tree from the tree builder, with the tiles and
+the SRAMs detached. It is then fed from the tiles' trunk at the last buffer
+that leaves time for the wire to its root, so that the two trees share their
+first buffers, and delay buffers go in ahead of the earlier side until the
+spine's registers and the tiles' flops (the tile pin plus the tile's own
+insertion, 191 to 238 ps at SS) agree within 12 ps on average. The SRAMs'
+clock pins then join the nearest leaf of the register tree. The target is
+100 ps of skew over every compute register of the cluster, measured flat.
+Inside the tile the tree is BUFx12 only, with 37 ps of skew at SS.
 
 Power grid
 ----------

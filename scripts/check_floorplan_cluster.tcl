@@ -251,6 +251,8 @@ foreach term [$block getBTerms] {
   set box [$term getBBox]
   if {[string match fab_* $name]} {
     set good [expr {[$box yMin] == $notch_top && [$box xMin] >= $x0 && [$box xMax] <= $notch_east}]
+  } elseif {[regexp {^scan_out\[([0-9]+)\]$} $name -> chain] && $chain < 32} {
+    set good [expr {[$box xMax] == [$die xMax]}]
   } elseif {[string match scan_* $name]} {
     set good [expr {[$box yMax] == [$die yMax]}]
   } else {
@@ -261,7 +263,7 @@ foreach term [$block getBTerms] {
     incr off_side
   }
 }
-record pin_sides $off_side "pins off their edge (fabric on the notch, ring, clocks and resets above the spine, scan north)"
+record pin_sides $off_side "pins off their edge (fabric on the notch, ring, clocks and resets above the spine, row chain outputs east, other scan north)"
 
 # Layers
 # Cluster signals go no higher than M7, and the supply pins are on M9.

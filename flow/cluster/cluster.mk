@@ -27,11 +27,21 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                CLUSTER_COLUMNS=$(CLUSTER_COLUMNS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-congestion cluster-paths cluster-figures
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
 .PHONY: cluster-check-floorplan cluster-bad cluster-clean
 
 cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 cluster-place: $(CLUSTER_RESULTS)/3_place.odb
+cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
+cluster-grt: $(CLUSTER_RESULTS)/5_1_grt.odb
+cluster-route: $(CLUSTER_RESULTS)/5_route.odb
+cluster-final: $(CLUSTER_RESULTS)/6_final.gds
+
+# The back end runs on eight threads, also fixed.
+CLUSTER_TILE_GDS ?= $(CLUSTER_ROOT)/build/flow_tile/results/asap7/eam_tile/base/6_final.gds
+CLUSTER_BACKEND = $(subst flow/cluster/config.mk,flow/cluster/backend.mk,$(subst NUM_CORES=4,NUM_CORES=8,$(CLUSTER_ORFS))) \
+                  'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' TILE_GDS=$(CLUSTER_TILE_GDS)
 
 # stage stamps
 # Each stamp holds the hashes of its stage's inputs, the settings given on make's command line and
@@ -56,6 +66,21 @@ $(CLUSTER_STAMPS)/place: $(CLUSTER_STAMPS)/floorplan CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< \
 	    flow/cluster/release_bend.tcl flow/cluster/repair.tcl flow/common/supply_connect.tcl
 
+$(CLUSTER_STAMPS)/cts: $(CLUSTER_STAMPS)/place CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< flow/cluster/backend.mk \
+	    flow/cluster/pre_cts.tcl flow/cluster/stitch.tcl flow/cluster/clock_port.tcl \
+	    flow/cluster/parasitics.tcl flow/cluster/tile_tree.tcl flow/cluster/clock_figures.tcl
+
+$(CLUSTER_STAMPS)/grt: $(CLUSTER_STAMPS)/cts CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
+
+$(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
+
+$(CLUSTER_STAMPS)/final: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
+	    flow/cluster/layer_rc.tcl flow/cluster/final_figures.tcl
+
 # stages
 $(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth
 	$(CLUSTER_ORFS) 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' \
@@ -66,6 +91,19 @@ $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan $(CLUSTER_RESULT
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_STAMPS)/place $(CLUSTER_RESULTS)/2_floorplan.odb
 	$(CLUSTER_ORFS) 'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' do-place
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts $(CLUSTER_RESULTS)/3_place.odb
+	$(CLUSTER_BACKEND) do-4_1_cts
+	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/tile_tree.tcl RUN_LOG_NAME_STEM=4_2_tile_tree
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_STAMPS)/grt $(CLUSTER_RESULTS)/4_cts.odb
+	$(CLUSTER_BACKEND) do-5_1_grt
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_grt.odb
+	$(CLUSTER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_BACKEND) do-finish do-gds
 
 # reports on the placed cluster
 cluster-paths: cluster-place

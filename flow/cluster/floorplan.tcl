@@ -231,7 +231,22 @@ set ring_pins [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 32] ri
 place_edge_pins $ring_pins $pin_layer [on_track $west_channel $pin_layer] $spine_east $pin_pitch $die_height north
 place_edge_pins clk $pin_layer [on_track [expr {$spine_east - 2 * $site_width}] $pin_layer] $spine_east $pin_pitch $die_height north
 
-# Scan ports sit on the north edge above the gap and the tiles.
-set scan_pins [concat scan_en [bus scan_in 40] [bus scan_out 40]]
+# Scan ports sit on the north edge above the gap and the tiles, but for the row chains' outputs.
+set scan_pins [concat scan_en [bus scan_in 40] [lrange [bus scan_out 40] 32 end]]
 place_edge_pins $scan_pins $pin_layer [on_track [expr {$spine_east + $halo}] $pin_layer] $die_width [expr {5 * $track}] \
   $die_height north
+
+# Each row chain leaves on the east edge level with its last tile's scan output, since from the north
+# edge the path from row 3 took 1.1 ns.
+set east_layer [$tech findLayer M4]
+set east_length [expr {4 * [to_um [$east_layer getPitchY]]}]
+set last_column [expr {[dict size [dict get $tiles 0]] - 1}]
+dict for {row tiles_of_row} $tiles {
+  set inst [dict get $tiles_of_row $last_column]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set box [[$inst findITerm "scan_out\[$chain\]"] getBBox]
+    place_pin -pin_name "scan_out\[[expr {8 * $row + $chain}]\]" -layer M4 \
+      -location [list [expr {[to_um $die_width] - $east_length / 2}] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -pin_size [list $east_length [to_um [$east_layer getWidth]]]
+  }
+}

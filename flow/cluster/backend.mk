@@ -1,0 +1,29 @@
+# eam_cluster settings from the clock tree to GDS
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export CLUSTER_SDC_FILE = $(CLUSTER_ROOT)/constraints/cluster.sdc
+export TILE_GDS ?= $(CLUSTER_ROOT)/build/flow_tile/results/asap7/eam_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# scan_en reaches the clock gates ahead of the port budgets' reference
+# registers, where the stock metrics' report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/parasitics.tcl
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tiles' tree, the balance and the repair follow in a session of their own (tile_tree.tcl). Delay
+# buffers go in at the root of the earlier side until the tiles' flops and the spine's registers are
+# within half a buffer.
+# The tiles' tree has a buffer every 100 um at most. At 60 um the buffers took 30 of each 40 ps.
+export CLUSTER_CLOCK_SEGMENT = 100
+export CLUSTER_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLUSTER_CLOCK_BALANCE = 12
+export HOLD_SLACK_MARGIN = 10
+
+# routing and final report
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_figures.tcl
