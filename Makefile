@@ -38,3 +38,8 @@ early: tile-place cluster-synth
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, signoff run on each, and the project's own checks. It takes
+# hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
