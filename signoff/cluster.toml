@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 tile_views = "build/flow_tile/abstract"
+results = "build/flow_cluster/results/asap7/eam_cluster/base"
 
 [files]
-synth = "build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v"
-odb = "build/flow_cluster/results/asap7/eam_cluster/base/6_final.odb"
-gds = "build/flow_cluster/results/asap7/eam_cluster/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

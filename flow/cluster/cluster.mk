@@ -72,7 +72,7 @@ $(CLUSTER_STAMPS)/cts: $(CLUSTER_STAMPS)/place CLUSTER_FORCE
 	    flow/cluster/parasitics.tcl flow/cluster/tile_tree.tcl flow/cluster/clock_figures.tcl
 
 $(CLUSTER_STAMPS)/grt: $(CLUSTER_STAMPS)/cts CLUSTER_FORCE
-	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< flow/cluster/route_layers.tcl
 
 $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
@@ -97,7 +97,7 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts $(CLUSTER_RESULTS)/3_place.o
 	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/tile_tree.tcl RUN_LOG_NAME_STEM=4_2_tile_tree
 
 $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_STAMPS)/grt $(CLUSTER_RESULTS)/4_cts.odb
-	$(CLUSTER_BACKEND) do-5_1_grt
+	$(CLUSTER_BACKEND) PRE_GLOBAL_ROUTE_TCL=$(CLUSTER_ROOT)/flow/cluster/route_layers.tcl do-5_1_grt
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_grt.odb
 	$(CLUSTER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
