@@ -333,11 +333,14 @@ module spine_output #(
             out_valid <= fprime_ready || force_ready;
     end
 
+    // The next word is chosen without fab_out_ready, which arrives late from
+    // the fabric and only enables the load.
+    wire [127:0] next_record = fprime_ready ? fprime_record : force_record;
+    wire out_load = out_free && (fprime_ready || force_ready);
+
     always @(posedge clk) begin
-        if (load_fprime)
-            fab_out_data <= fprime_record;
-        else if (load_force)
-            fab_out_data <= force_record;
+        if (out_load)
+            fab_out_data <= next_record;
     end
 
     // step end at the last accepted word
