@@ -15,6 +15,9 @@ This document is the plan that the RTL, the reference model, the testbench and
 the flow follow. The ports and ring registers are tabulated in the interface
 document (Turku-FC interface).
 
+The RTL is frozen at commit 8e5c5dc. Any later change to ``rtl/`` is made as an
+ECO on the routed database, with its own sign-off configuration.
+
 Names
 -----
 

@@ -18,3 +18,4 @@ cluster-08,cluster,,place,-34.1,-498.6,-12.3,0,,5408,soft blockage over the tile
 cluster-09,cluster,a1afbc4,place,-72.2,-2521,,,,,clean clone; placed by wirelength after RSZ-2008 in timing-driven placement; 125.28 um tile views
 cluster-10,cluster,,place,-44.1,-1339,-15.7,0,,5568,committed flow placed by wirelength; 144.72 um tile; 59 slew misses on a scan_en branch
 tile-09,tile,6d61271,final,0.9,0,8.6,0,0,7524,hold repaired to 20 ps; sign-off passes every check but record
+cluster-12,cluster,,grt,-412.5,-16798,8.3,45,,,scripted tile clock tree; scan_out north; global route stopped after 60 iterations at 25% derating
