@@ -27,7 +27,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                CLUSTER_COLUMNS=$(CLUSTER_COLUMNS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-congestion cluster-paths cluster-figures
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-picture
 .PHONY: cluster-check-floorplan cluster-bad cluster-clean
 
 cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
@@ -104,6 +104,10 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_g
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/5_route.odb
 	$(CLUSTER_BACKEND) do-finish do-gds
+
+# layout picture for the documents
+cluster-picture: $(CLUSTER_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(CLUSTER_ROOT)/scripts/layout_picture.py --top-layer M7 $< $(CLUSTER_ROOT)/doc/cluster_layout.png
 
 # reports on the placed cluster
 cluster-paths: cluster-place

@@ -83,7 +83,7 @@ $(TILE_STAMPS)/abstract: $(TILE_STAMPS)/final TILE_FORCE
 	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< flow/tile/abstract.tcl
 
 $(TILE_STAMPS)/picture: $(TILE_STAMPS)/final TILE_FORCE
-	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< scripts/tile_picture.py
+	@cd $(TILE_ROOT) && flow/common/stamp.sh $@ $< scripts/layout_picture.py
 
 # stages
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
@@ -138,7 +138,7 @@ $(TILE_ABSTRACT_PLACED)/eam_tile.lef: $(TILE_STAMPS)/place $(TILE_RESULTS)/3_pla
 # layout picture for the documents
 PYTHON_EXE ?= python3
 $(TILE_ROOT)/doc/tile_layout.png: $(TILE_STAMPS)/picture $(TILE_RESULTS)/6_final.gds
-	$(PYTHON_EXE) $(TILE_ROOT)/scripts/tile_picture.py $(TILE_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) $(TILE_ROOT)/scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds $@
 
 # checks
 TILE_STAGE_CHECK := $(TILE_ROOT)/flow/common/stage_check.tcl
