@@ -1,0 +1,43 @@
+Cluster run 14: the frozen RTL
+==============================
+
+Run 14 builds the cluster from the frozen RTL (commit 8e5c5dc, in which the
+output register's next word no longer depends on ``fab_out_ready``), with the
+flow of run 13, from synthesis on (``make cluster-final CLUSTER_WORK=...``).
+
+Result so far
+-------------
+
+Placement met the clock with ideal clocks (-2.0 ps at SS). The tiles' tree
+and the balance came out as before, with one delay buffer ahead of the
+spine's tree::
+
+    [INFO FLW-0994] clock: tiles' pins 540.8 ps, tiles' flops about 755.1 ps, spine registers 324.7 ps
+    [INFO FLW-0989] clock: spine's tree of 287.9 ps fed from clk_tile_5_out
+    [INFO FLW-0995] clock: 1 delay buffers, tiles' flops about 719.2 ps, spine registers 730.9 ps
+
+The output register's path is 27 ps shorter than in run 13 after the tree
+and is still the worst, since 355 ps of the 889 belong to the fabric and its
+control and 128 loads take the rest::
+
+    -87.2 fab_out_ready -> u_output.fab_out_data[*]$_DFFE_PP_/D
+
+Global route at 15% derating ended with three overflows in one cell of the
+gap above the notch (GRT-0116), so the derating was lowered to 12% (commit
+0225a24), where it ended without overflow. Repair at global route then left
+setup at -19.7 ps on 34 endpoints and met hold at 10 ps, where run 13 was at
+-71.5 ps and -25.8 ps.
+
+==========================  ==============  ==============  ==============
+figure                      placement       tree            global route
+==========================  ==============  ==============  ==============
+WNS at SS                   -2.0 ps         -87.2 ps        -19.7 ps
+TNS at SS                   -2.5 ps         -10,060 ps      -152 ps
+worst hold                                  +9.8 ps         +10.0 ps
+hold buffers                                5,163           256
+overflow                                                    0
+==========================  ==============  ==============  ==============
+
+Detailed routing was still running when this record was written (4,781
+violations after its second pass). No sign-off, flat timing or scan shift
+simulation has been run on this cluster.
