@@ -25,5 +25,3 @@ export CLUSTER_CLOCK_BALANCE = 12
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
-export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/layer_rc.tcl
-export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_figures.tcl

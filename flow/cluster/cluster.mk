@@ -79,7 +79,7 @@ $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
 
 $(CLUSTER_STAMPS)/final: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
-	    flow/cluster/layer_rc.tcl flow/cluster/final_figures.tcl
+	    flow/cluster/layer_rc.tcl flow/cluster/final_report.tcl flow/cluster/final_figures.tcl
 
 # stages
 $(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth
@@ -103,7 +103,9 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_g
 	$(CLUSTER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/5_route.odb
-	$(CLUSTER_BACKEND) do-finish do-gds
+	$(CLUSTER_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(CLUSTER_BACKEND) do-gds
 
 # layout picture for the documents
 cluster-picture: $(CLUSTER_RESULTS)/6_final.gds
