@@ -26,18 +26,57 @@ violations after the first pass to 2 after 45 passes::
 
     19205 4892 3633 453 122 103 74 72 71 71 34 33 33 14 14 14 7 7 7 5 5 3 ... 2
 
-Detailed routing was still in its last passes, at 2 violations after 58, when
-this record was written. Extraction, sign-off, flat timing and the scan shift
-simulation of this cluster have not been run.
+Detailed routing ended after 64 passes with one M2 spacing violation. The
+stock final report then stopped (ODB-1111) on the notch's system
+obstructions, so the cluster's final report became a script of its own
+(commit 2f879cc), which wrote the DEF, netlist and SPEF; the flow's extracted
+figures were -138.4 ps of setup and -28.1 ps of hold.
+
+``signoff run signoff/cluster.toml`` ran on this layout in a work tree at
+084f0b9, so that the RTL matched the layout::
+
+    SIGNOFF FAIL cluster (not signed off): 23 passed; failed: crossings, routing, slack, clocks,
+        electrical, constrained, record
+
+    fail setup/func/SS: -0.14428 ns, fab_in_data[73] to u_fabric_in.word_q[73]$_DFFE_PP_/D; 341 of 17649 endpoints miss
+    fail hold/func/FF: -0.028102 ns, u_embedding.fraction_q[3][0]$_DFF_P_/QN to u_embedding.fraction_q[4][0]$_DFF_P_/D; 16 of 17131 endpoints miss
+    fail port_skew/func/SS/clk: 0.15395 ns (at most 0.04445), u_fabric_in.word_q[70]$_DFFE_PP_/CLK at 0.733, mean 0.579; 93 of 338 port registers over
+    fail slew/func/SS: 458 pins over; worst _41944_/A 0.4618 ns (at most 0.32)
+    fail endpoints/func: 286 endpoints are unconstrained: g_port[0].u_port.coef_data[107]$_DFF_P_/SI, ...
+    fail unlisted/func: 786 crossings with no [[crossing]] entry
+    fail rules/Metal_Spacing/M2: 1
+
+DRC, LVS, IR drop (1.78% against 2.0%), levels (the tile's own run passes),
+equivalence, the RTL comparison, gate simulation, mutants, coverage, power
+and the SDC checks pass. Shift mode meets setup by 4.94 ns. The
+crossings found were the toggle handshake, the sticky flags and the held
+transfer register; with entries for them (now in ``signoff/cluster.toml``) a
+``signoff run --only crossings`` on this layout passes. The record check
+fails because ``runs/signoff.csv`` has no cluster row.
+
+Flat timing at SS in func mode (``scripts/flat_timing.sh SS func``, 19 min,
+10.5 GB) closes every tile hop: the worst hop setup is +3.1 ps (tile (2,0)
+into the spine's crossing register) and the worst hop hold +32.0 ps (spine
+into row 3's bend). It fails the design's setup (-182.5 ps, the same fabric
+input path) and the flat skew: the tiles' flops lie within 82 ps (614 to 696
+ps) but the spine's registers spread over 208 ps (575 to 783 ps), so the
+stock tree of the spine, with its 72 clock gates, is what misses the 100 ps.
+
+The scan shift simulation of this netlist with the tile's (``scripts/scan_shift.py
+--level cluster``, 50 min in Icarus) passes on all 40 chains: 1,200 or 1,203
+flops on each row chain, 1,075 or 1,076 on the spine's compute chains and 291
+and 292 on the ring chains, each with the delay and inversion that its count
+gives.
 
 ==========================  ==============  ==============  ==============
-figure                      tree            global route    detailed route
+figure                      tree            global route    sign-off
 ==========================  ==============  ==============  ==============
-WNS at SS                   -113.8 ps       -71.5 ps        not yet
-worst hold                  +7.2 ps         -25.8 ps        not yet
+WNS at SS                   -113.8 ps       -71.5 ps        -144.3 ps
+worst hold                  +7.2 ps         -25.8 ps        -28.1 ps
 hold buffers                5,903           10
 overflow                                    0
-router violations                                           2 (pass 58)
+router violations                                           1
+flat skew                                                   207.9 ps
 ==========================  ==============  ==============  ==============
 
 What followed

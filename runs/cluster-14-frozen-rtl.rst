@@ -38,6 +38,8 @@ hold buffers                                5,163           256
 overflow                                                    0
 ==========================  ==============  ==============  ==============
 
-Detailed routing was still running when this record was written (4,781
-violations after its second pass). No sign-off, flat timing or scan shift
-simulation has been run on this cluster.
+Detailed routing went from 18,370 violations after its first pass to 107
+after 13 passes, and was then stopped, because it could not end in time for
+a sign-off in this session and the machine was needed for the sign-off of
+run 13. No sign-off, flat timing or scan shift simulation has been run on this
+cluster.

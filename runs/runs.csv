@@ -19,5 +19,5 @@ cluster-09,cluster,a1afbc4,place,-72.2,-2521,,,,,clean clone; placed by wireleng
 cluster-10,cluster,,place,-44.1,-1339,-15.7,0,,5568,committed flow placed by wirelength; 144.72 um tile; 59 slew misses on a scan_en branch
 tile-09,tile,6d61271,final,0.9,0,8.6,0,0,7524,hold repaired to 20 ps; sign-off passes every check but record
 cluster-12,cluster,,grt,-412.5,-16798,8.3,45,,,scripted tile clock tree; scan_out north; global route stopped after 60 iterations at 25% derating
-cluster-13,cluster,084f0b9,route,-71.5,-1559,-25.8,0,2,,row chains' scan outputs east; 15% derating; slack from global route; detailed route at 2 violations after 58 passes
-cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; detailed route running
+cluster-13,cluster,084f0b9,final,-144.3,-15900,-28.1,0,1,6129,row chains' scan outputs east; 15% derating; full sign-off FAIL (crossings routing slack clocks electrical constrained record); flat skew 207.9 ps; every tile hop closes at SS
+cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; detailed route stopped at 107 violations after 13 passes, to free the machine for the sign-off of cluster-13

@@ -37,6 +37,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.transfer_acknowledge", "u_ring_node.transfer_request", "u_step.clamp_flag", "u_step.sat_flag"]
+reason = "toggle handshake of the transfer register, and the sticky CLAMP and SAT flags, each into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer_index", "u_ring_node.transfer_mask", "u_ring_node.transfer_data", "u_ring_node.transfer_config"]
+reason = "the ring node holds the transfer register from its request toggle until the acknowledge returns, and the compute side takes it only in the cycle after u_crossing.u_request_sync shows the toggle"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -18,14 +18,16 @@ and a four-row, three-column tile array.
 
 Not signed off. The tile is signed off: its full `signoff run` says SIGNOFF
 PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record.
-The RTL is frozen at commit 8e5c5dc. The cluster has its back end (spine scan
-chains, a scripted clock structure, routing to M7 and GDS), but neither of its
-two routing runs had finished when this landed. Run cluster-13, from the RTL
-before the freeze, was in its last detailed-routing passes at 2 router
-violations; run cluster-14, from the frozen RTL, was through global route
-without overflow and in detailed routing. The cluster's full `signoff run`,
-flat timing, flat skew and the scan shift simulation of its netlist have not
-been run yet.
+The RTL is frozen at commit 8e5c5dc. The cluster is routed to GDS (run
+cluster-13, from the RTL one commit before the freeze) and its full `signoff
+run` ends in SIGNOFF FAIL: DRC, LVS, IR drop, levels, equivalence, gate
+simulation, mutants and coverage pass, while setup (-144 ps at SS on the
+fabric input), hold (-28 ps at FF), port-register skew, slew, 286
+unconstrained scan inputs, one router violation and the record fail; each is
+in `signoff/pending`. Flat timing at SS closes every tile hop but misses the
+100 ps flat skew (207.9 ps, in the spine's tree). The frozen RTL (run
+cluster-14) is through global route at -19.7 ps and was not routed to the
+end. A picture of the routed cluster is in `doc/cluster_layout.png`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -44,19 +46,27 @@ been run yet.
 | cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% | 3c7c861, `--only mutants,coverage` |
 | channels | at most 10 um | 6.05 to 9.67 um | 0225a24, cluster floorplan check |
 | cluster SLVT share | at most 25% | 13.6% placed | 0225a24, `make check-layout-cluster` on the placed cluster |
-| cluster setup at SS | 0 ps | -19.7 ps after global route (34 endpoints, `fab_out_ready` and the embedding evaluator); not yet extracted | 0225a24, cluster-14 |
-| cluster hold at FF | 0 ps | +10.0 ps after global route (flow's estimate) | 0225a24, cluster-14 |
-| cluster global route | no overflow | none at 12% derating | 0225a24, cluster-14 |
-| cluster clock | flat skew 100 ps | tiles' flops about 719 ps and spine registers 731 ps on average at SS (flow's estimate); flat skew not yet measured | 0225a24, cluster-14 |
-| cluster IR drop, DRC, LVS, layers | 2.0%, clean, M7 | not run (detailed routing still running) | 0225a24, cluster-14 |
-| cluster cells | 24,000 estimated | about 31,900 cells before placement with the tiles and SRAMs | 8e5c5dc, synthesis of cluster-14 |
+| cluster setup at SS | 0 ps | -144.3 ps sign-off (341 endpoints, fabric input); -19.7 ps after global route with the frozen RTL | 084f0b9, cluster-13 (full sign-off); 0225a24, cluster-14 |
+| cluster hold at FF | 0 ps | -28.1 ps (16 endpoints) | 084f0b9, cluster-13 |
+| cluster global route | no overflow | none (15% derating; 12% for the frozen RTL) | cluster-13, cluster-14 |
+| every tile hop, flat, SS func | 0 ps | worst setup +3.1 ps, worst hold +32.0 ps over 26 hop classes | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass | 084f0b9, cluster-13, `scripts/scan_shift.py --level cluster` |
+| compute-domain skew, flat | 100 ps | 207.9 ps (tiles' flops 614 to 696 ps, spine registers 575 to 783 ps) | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` |
+| cluster port-register skew | 44 ps (5%) | 154 ps, 93 of 338 over | 084f0b9, cluster-13 |
+| cluster clock slew at TT | 60 ps | 55.0 ps | 084f0b9, cluster-13 |
+| cluster IR drop (static) | 2.0% | 1.78% | 084f0b9, cluster-13 |
+| cluster DRC, LVS | clean | clean | 084f0b9, cluster-13 |
+| cluster routing layers | M7 | M2 to M7, 1 router violation (M2 spacing) | 084f0b9, cluster-13 |
+| cluster cells | 24,000 estimated, 36,000 checked | 29,647 logic cells (size check passes); 686,215 at all levels | 084f0b9, cluster-13 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
-tile, the cluster figures from the flow's own reports unless the table says
-otherwise; each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from
-43,015 to 54,714 logic cells to meet the clock, and is 144.72 um wide, so the
-cluster (twelve tiles and about 32,000 cells of spine) is well above the
-planned size, which the specification states.
+tile, the cluster figures from `signoff run signoff/cluster.toml` on run
+cluster-13 (in a work tree at its commit, so that RTL and layout match) or
+from the project's scripts and the flow's reports where the table says so.
+Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
+54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
+(twelve tiles and about 30,000 logic cells of spine) is well above the planned
+size, which the specification states.
 
 ### Closed
 - Specification, interface and design review table (`doc/`); RTL frozen at
@@ -71,31 +81,35 @@ planned size, which the specification states.
   tile chains pass on the routed tile), flat timing with flat skew, and the
   layout checks (the routed tile passes every item). `make signoff` runs them
   after both levels' `signoff run`.
-- The cluster's floorplan, placement, spine scan chains, clock structure and
-  global route without overflow.
+- The cluster's floorplan, placement, spine scan chains, clock structure,
+  routing to M7 and GDS, with DRC, LVS, IR drop and the levels check passing
+  in its full `signoff run`, every tile hop closing in flat timing at SS, and
+  all 40 scan chains (1,200 to 1,203 flops through the tiles' rows, 291 to
+  1,076 in the spine) passing the scan shift simulation of its netlist.
 
 ### Open
-- The cluster's detailed routing, extraction and its full `signoff run` in
-  both modes at SS and FF. Neither cluster run had finished routing when this
-  landed; `make signoff` has not been run end to end.
-- Flat timing of every tile hop and the flat compute-domain skew on the
-  routed cluster, and the scan shift simulation of the cluster's netlist. The
-  scripts are in and pass their self-tests, but have only run on the placed
-  cluster, where they fail as expected (no clock tree yet in that database).
-- Cluster setup: -19.7 ps after global route on the frozen RTL. The worst
-  path is `fab_out_ready` into the output register, whose 128 loads take what
-  the fabric's 355 ps budget leaves, and which loses about 70 ps to the 5%
-  variation on about 720 ps of clock latency between the reference register
-  and the capturing one.
-- Cluster clock latency: the tiles' flops and the spine's registers meet at
-  about 720 ps at SS, because the matched tiles' tree from the north-edge clock
-  port to twelve pins spread over 450 x 360 um takes 540 ps. The tree is drawn
-  by script and fed to the spine from its trunk; a port nearer the array's
-  middle would shorten it.
-- Cluster size: about 31,900 cells of spine against 24,000 estimated, and
+- The cluster's sign-off misses, each in `signoff/pending` with its figure:
+  setup at SS on `fab_in_data` into the fabric input register (-144 ps,
+  341 endpoints), hold at FF in the embedding evaluator's fraction shift
+  register (-28 ps), 93 port registers further than 44 ps from the mean
+  clock arrival, 458 slew violations at SS, 286 scan inputs behind clock
+  gates that are held off in every mode, one router violation and the record
+  row. The crossings found by that run now have entries and pass on their own.
+- Flat skew: 207.9 ps against 100 ps. The tiles' flops lie within 82 ps, but
+  the tree builder's tree of the spine, with its 72 clock gates, spreads its
+  registers over 208 ps. The spine's tree should be built like the tiles'
+  one, or its gated branches balanced by script.
+- Clock latency: the tiles' flops and the spine's registers meet at about
+  650 to 720 ps at SS, because the matched tree from the north-edge clock
+  port to twelve pins spread over 450 x 360 um takes 540 ps, and the 5%
+  variation on it costs the port paths about 70 ps.
+- The frozen RTL has not been routed to the end (run cluster-14 stopped in
+  detailed routing), so the cluster's sign-off rests on the RTL one commit
+  before the freeze, whose output register differs.
+- Flat timing at FF and in shift mode had not finished at this landing.
+  `make signoff` has not been run end to end; its parts ran one by one.
+- Cluster size: 29,647 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
-- The cluster's SLVT share, channels and notch are measured on the placed
-  database only.
 
 ### Verification notes
 - Surviving mutants that the protocol makes unreachable: the operand
