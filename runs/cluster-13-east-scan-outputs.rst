@@ -61,6 +61,9 @@ into row 3's bend). It fails the design's setup (-182.5 ps, the same fabric
 input path) and the flat skew: the tiles' flops lie within 82 ps (614 to 696
 ps) but the spine's registers spread over 208 ps (575 to 783 ps), so the
 stock tree of the spine, with its 72 clock gates, is what misses the 100 ps.
+At FF (13 min) every hop closes as well (worst hold +6.7 ps, spine into row
+3's bend), the design's hold misses by 28.1 ps as in sign-off, and the
+arrivals spread over 182.1 ps. Shift mode was not run.
 
 The scan shift simulation of this netlist with the tile's (``scripts/scan_shift.py
 --level cluster``, 50 min in Icarus) passes on all 40 chains: 1,200 or 1,203

@@ -25,7 +25,7 @@ simulation, mutants and coverage pass, while setup (-144 ps at SS on the
 fabric input), hold (-28 ps at FF), port-register skew, slew, 286
 unconstrained scan inputs, one router violation and the record fail; each is
 in `signoff/pending`. Flat timing at SS closes every tile hop but misses the
-100 ps flat skew (207.9 ps, in the spine's tree). The frozen RTL (run
+100 ps flat skew (207.9 ps, in the spine's tree), and so does it at FF. The frozen RTL (run
 cluster-14) is through global route at -19.7 ps and was not routed to the
 end. A picture of the routed cluster is in `doc/cluster_layout.png`.
 
@@ -49,9 +49,9 @@ end. A picture of the routed cluster is in `doc/cluster_layout.png`.
 | cluster setup at SS | 0 ps | -144.3 ps sign-off (341 endpoints, fabric input); -19.7 ps after global route with the frozen RTL | 084f0b9, cluster-13 (full sign-off); 0225a24, cluster-14 |
 | cluster hold at FF | 0 ps | -28.1 ps (16 endpoints) | 084f0b9, cluster-13 |
 | cluster global route | no overflow | none (15% derating; 12% for the frozen RTL) | cluster-13, cluster-14 |
-| every tile hop, flat, SS func | 0 ps | worst setup +3.1 ps, worst hold +32.0 ps over 26 hop classes | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` |
+| every tile hop, flat, func mode | 0 ps | SS: worst setup +3.1 ps, hold +32.0 ps; FF: worst setup +373.1 ps, hold +6.7 ps, over 26 hop classes | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` and `FF func` |
 | scan chains of the cluster | every chain shifts | 40 of 40 pass | 084f0b9, cluster-13, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 207.9 ps (tiles' flops 614 to 696 ps, spine registers 575 to 783 ps) | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` |
+| compute-domain skew, flat | 100 ps | 207.9 ps at SS (tiles' flops 614 to 696 ps, spine registers 575 to 783 ps), 182.1 ps at FF | 084f0b9, cluster-13, `scripts/flat_timing.sh` |
 | cluster port-register skew | 44 ps (5%) | 154 ps, 93 of 338 over | 084f0b9, cluster-13 |
 | cluster clock slew at TT | 60 ps | 55.0 ps | 084f0b9, cluster-13 |
 | cluster IR drop (static) | 2.0% | 1.78% | 084f0b9, cluster-13 |
@@ -83,7 +83,8 @@ size, which the specification states.
   after both levels' `signoff run`.
 - The cluster's floorplan, placement, spine scan chains, clock structure,
   routing to M7 and GDS, with DRC, LVS, IR drop and the levels check passing
-  in its full `signoff run`, every tile hop closing in flat timing at SS, and
+  in its full `signoff run`, every tile hop closing in flat timing at SS and
+  FF, and
   all 40 scan chains (1,200 to 1,203 flops through the tiles' rows, 291 to
   1,076 in the spine) passing the scan shift simulation of its netlist.
 
@@ -106,8 +107,8 @@ size, which the specification states.
 - The frozen RTL has not been routed to the end (run cluster-14 stopped in
   detailed routing), so the cluster's sign-off rests on the RTL one commit
   before the freeze, whose output register differs.
-- Flat timing at FF and in shift mode had not finished at this landing.
-  `make signoff` has not been run end to end; its parts ran one by one.
+- Flat timing in shift mode has not been run on the routed cluster. `make
+  signoff` has not been run end to end; its parts ran one by one.
 - Cluster size: 29,647 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
