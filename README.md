@@ -24,8 +24,8 @@ run` ends in SIGNOFF FAIL: DRC, LVS, IR drop, levels, equivalence, gate
 simulation, mutants and coverage pass, while setup (-144 ps at SS on the
 fabric input), hold (-28 ps at FF), port-register skew, slew, 286
 unconstrained scan inputs, one router violation and the record fail; each is
-in `signoff/pending`. Flat timing at SS closes every tile hop but misses the
-100 ps flat skew (207.9 ps, in the spine's tree), and so does it at FF. The frozen RTL (run
+in `signoff/pending`. Flat timing closes every tile hop at SS and FF
+but misses the 100 ps flat skew (207.9 ps at SS, in the spine's tree). The frozen RTL (run
 cluster-14) is through global route at -19.7 ps and was not routed to the
 end. A picture of the routed cluster is in `doc/cluster_layout.png`.
 
