@@ -79,8 +79,9 @@ $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
 
 $(CLUSTER_STAMPS)/eco: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
-	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< flow/cluster/eco.tcl flow/cluster/clock_port.tcl \
-	    flow/cluster/layer_rc.tcl
+	@echo 'CLUSTER_ECO=$(CLUSTER_ECO)' > $@.settings
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings flow/cluster/eco.tcl \
+	    flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
 $(CLUSTER_STAMPS)/final: $(CLUSTER_STAMPS)/eco CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
@@ -108,8 +109,14 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_g
 	$(CLUSTER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The post-route ECO (eco.tcl) writes 6_1_fill.odb and its SDC in place of the stock fill step.
+# CLUSTER_ECO=0 takes the stock fill step instead, for the routed layout as it stands.
+CLUSTER_ECO ?= 1
 $(CLUSTER_RESULTS)/6_1_fill.odb: $(CLUSTER_STAMPS)/eco $(CLUSTER_RESULTS)/5_route.odb
+ifeq ($(CLUSTER_ECO),0)
+	$(CLUSTER_BACKEND) do-6_1_fill do-6_1_fill.sdc
+else
 	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+endif
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/6_1_fill.odb
 	$(CLUSTER_BACKEND) do-6_final.sdc
