@@ -33,9 +33,13 @@ source [file join [file dirname [info script]] clock_port.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
 source /opt/signoff/sdc.tcl
 
-# hold margin on the extracted parasitics, in ps
+# Hold margin on the extracted parasitics, in ps. The stage routes every net
+# again, so every net's extracted network changes after the repairs; on
+# another block in this kit, removing every wire and routing again from the
+# same guides moved slack by up to 7 ps, and the margin stands above that.
+# (Run cluster-16 used 5 ps.)
 if {![info exists ::env(CLUSTER_ECO_HOLD_MARGIN)]} {
-  set ::env(CLUSTER_ECO_HOLD_MARGIN) 5
+  set ::env(CLUSTER_ECO_HOLD_MARGIN) 10
 }
 
 set block [ord::get_db_block]
