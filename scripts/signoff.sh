@@ -34,41 +34,59 @@ check() {
         note "pass $name"
     else
         note "FAIL $name (see $logs/$name.log)"
-        failed=1
+        return 1
     fi
 }
 
 # signoff run: only SIGNOFF PASS counts
 level() {
     local name=$1
+    echo "== signoff run $name"
     signoff run "signoff/$name.toml" --out "$out/$name-full" > "$logs/signoff-$name.log" 2>&1
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$name.log" | tail -n 1)
     note "${verdict:-SIGNOFF ERROR $name: no verdict (see $logs/signoff-$name.log)}"
-    if [[ "$verdict" != "SIGNOFF PASS"* ]]; then
-        failed=1
-    fi
+    [[ "$verdict" == "SIGNOFF PASS"* ]]
 }
 
-build tile make tile-final tile-abstract
-level tile
-build cluster make cluster-final
-level cluster
-
-check xprop scripts/check_xprop.sh
-check xprop-self-test scripts/check_xprop.sh --self-test
-check lookup python3 tb/check_lookup.py
-check scan-shift-tile python3 scripts/scan_shift.py --level tile
-check scan-shift-cluster python3 scripts/scan_shift.py --level cluster
-for corner in SS FF; do
-    for mode in func shift; do
-        check "flat-timing-$corner-$mode" env FLAT_TILE_RUN=$out/tile-full FLAT_CLUSTER_RUN=$out/cluster-full \
-            scripts/flat_timing.sh "$corner" "$mode"
+# Jobs started in the background; each one's status counts.
+jobs_started=()
+collect() {
+    local job
+    for job in "${jobs_started[@]}"; do
+        wait "$job" || failed=1
     done
+    jobs_started=()
+}
+
+# The tile's sign-off runs beside the cluster's last stages, and the checks that read only the
+# layouts beside the cluster's sign-off. No two makes run at once, since they share stage stamps.
+build tile make tile-final tile-abstract
+level tile &
+jobs_started+=($!)
+build cluster make cluster-final
+level cluster &
+jobs_started+=($!)
+
+check xprop scripts/check_xprop.sh || failed=1
+check xprop-self-test scripts/check_xprop.sh --self-test || failed=1
+check lookup python3 tb/check_lookup.py || failed=1
+check scan-shift-tile python3 scripts/scan_shift.py --level tile || failed=1
+check scan-shift-cluster python3 scripts/scan_shift.py --level cluster || failed=1
+check layout-tile make check-layout-tile || failed=1
+check layout-cluster make check-layout-cluster || failed=1
+check layout-bad make check-layout-bad || failed=1
+collect
+
+# Flat timing reads both levels' sign-off parasitics. Each run takes about 11 GB, so two at a time.
+for mode in func shift; do
+    for corner in SS FF; do
+        check "flat-timing-$corner-$mode" env FLAT_TILE_RUN=$out/tile-full FLAT_CLUSTER_RUN=$out/cluster-full \
+            scripts/flat_timing.sh "$corner" "$mode" &
+        jobs_started+=($!)
+    done
+    collect
 done
-check layout-tile make check-layout-tile
-check layout-cluster make check-layout-cluster
-check layout-bad make check-layout-bad
 
 echo
 cat "$summary"
