@@ -38,8 +38,28 @@ hold buffers                                5,163           256
 overflow                                                    0
 ==========================  ==============  ==============  ==============
 
-Detailed routing went from 18,370 violations after its first pass to 107
-after 13 passes, and was then stopped, because it could not end in time for
-a sign-off in this session and the machine was needed for the sign-off of
-run 13. No sign-off, flat timing or scan shift simulation has been run on this
-cluster.
+Detailed routing
+----------------
+
+The first detailed routing went from 18,370 violations after its first pass
+to 107 after 13 passes and was stopped to free the machine for the sign-off
+of run 13. A second attempt, beside the ECO trial of run 16, reached 2
+violations after 47 passes and was stopped at a session's end in its 53rd pass.
+The third started again from the same global route (``5_1_grt.odb``) with
+the same command at eight threads, with only CI beside it for its first 35
+minutes, and its violation counts matched the second's pass for pass::
+
+    pass (from 0)  0       3       11      15      20      32      46
+    violations     18,370  590     107     31      13      3       2
+    time routing   0 h 17  1 h 11  1 h 48  2 h 18  2 h 22  2 h 39  3 h 14
+
+From pass 32 on, most passes take seconds, but every few passes one runs
+for 4 to 16 minutes on two threads, and the 53rd pass had spent over an hour
+at 90% on the two boxes around the last violations when this was written. The two violations
+are M3 shorts next to each other at (64.7, 92.6) um, between nets
+``_01520_`` and ``net14666`` and between ``_09206_`` and ``_09338_``. That
+is the corner of the notch where row 3's buses turn down the gap to column
+0, the place where run 15's global route overflowed and run 13's last
+router violation (M2 spacing at (64.6, 84.1) um) also lies. Room at that
+corner (a placement blockage beside the notch's corner, or fewer bus tracks
+through it) is the lasting fix; it needs a new placement.

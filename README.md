@@ -26,7 +26,9 @@ fabric input), hold (-28 ps at FF), port-register skew, slew, 286
 unconstrained scan inputs, one router violation and the record fail; each is
 in `signoff/pending`. Flat timing closes every tile hop at SS and FF in
 both modes but misses the 100 ps flat skew (207.9 ps at SS). The frozen RTL (run
-cluster-14) is in detailed routing. A post-route ECO stage
+cluster-14) is in its third detailed routing, which reaches 2 violations at
+the notch's corner after 47 passes and then runs passes of up to an hour
+on the two routing boxes around them. A post-route ECO stage
 (`flow/cluster/eco.tcl`) balances the clock tree on extracted parasitics and
 repairs slew, setup and hold; on run 13's layout it brought the clock sinks
 from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold met,
@@ -118,7 +120,9 @@ size, which the specification states.
   variation on it costs the port paths about 70 ps.
 - The frozen RTL's detailed routing (run cluster-14) had not ended when this
   was written, so the cluster's sign-off rests on the RTL one commit before
-  the freeze, whose output register differs.
+  the freeze, whose output register differs. Its last two violations (M3
+  shorts) and run 13's last one lie at the corner of the notch where row 3's
+  buses turn down the gap to column 0; room there needs a new placement.
 - `make signoff` has not been run end to end; its parts ran one by one.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
