@@ -54,8 +54,10 @@ minutes, and its violation counts matched the second's pass for pass::
     time routing   0 h 17  1 h 11  1 h 48  2 h 18  2 h 22  2 h 39  3 h 14
 
 From pass 32 on, most passes take seconds, but every few passes one runs
-for 4 to 16 minutes on two threads, and the 53rd pass had spent over an hour
-at 90% on the two boxes around the last violations when this was written. The two violations
+for a long time on two threads: pass 52 took 1 h 30 min, and pass 59 had
+run 1 h 15 min and reached 80% when this was written, at 10:46 with 6 h 35
+min of routing behind it. From pass 46 to pass 58 the count stayed at 2, so
+the last 18 of the 64 passes cost hours without a gain. The two violations
 are M3 shorts next to each other at (64.7, 92.6) um, between nets
 ``_01520_`` and ``net14666`` and between ``_09206_`` and ``_09338_``. That
 is the corner of the notch where row 3's buses turn down the gap to column

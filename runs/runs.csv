@@ -20,6 +20,6 @@ cluster-10,cluster,,place,-44.1,-1339,-15.7,0,,5568,committed flow placed by wir
 tile-09,tile,6d61271,final,0.9,0,8.6,0,0,7524,hold repaired to 20 ps; sign-off passes every check but record
 cluster-12,cluster,,grt,-412.5,-16798,8.3,45,,,scripted tile clock tree; scan_out north; global route stopped after 60 iterations at 25% derating
 cluster-13,cluster,084f0b9,final,-144.3,-15900,-28.1,0,1,6129,row chains' scan outputs east; 15% derating; full sign-off FAIL (crossings routing slack clocks electrical constrained record); flat skew 207.9 ps; every tile hop closes at SS
-cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; detailed route: first stopped at 107 violations after 13 passes, second at 2 after 52, third repeats it and its 53rd pass ran over 1 h on the 2 violations at the notch corner
+cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; detailed route: first stopped at 107 violations after 13 passes, second at 2 after 52, third repeats it pass for pass and was in pass 59 of 64 after 6 h 35 min, passes 52 and 59 over 1 h each on the 2 violations at the notch corner
 cluster-15,cluster,cb76f06,cts,-87.2,-10060,9.8,35,,,clock tree nets above the leaves at double width and spacing; figures after the tree; global route ended with 35 overflows around the notch corner; reverted
 cluster-16,cluster,c47dc6f,eco,-98.2,-8342,5.0,,,,post-route ECO on cluster-13 layout before rerouting: clock sinks 539.8-734.1 ps to 683.0-721.5 ps planned; 458 slew misses to 10; stopped in detailed routing

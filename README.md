@@ -27,8 +27,8 @@ unconstrained scan inputs, one router violation and the record fail; each is
 in `signoff/pending`. Flat timing closes every tile hop at SS and FF in
 both modes but misses the 100 ps flat skew (207.9 ps at SS). The frozen RTL (run
 cluster-14) is in its third detailed routing, which reaches 2 violations at
-the notch's corner after 47 passes and then runs passes of up to an hour
-on the two routing boxes around them. A post-route ECO stage
+the notch's corner after 47 passes and then runs passes of over an hour on
+the two routing boxes around them, so it has no sign-off yet. A post-route ECO stage
 (`flow/cluster/eco.tcl`) balances the clock tree on extracted parasitics and
 repairs slew, setup and hold; on run 13's layout it brought the clock sinks
 from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold met,
@@ -123,7 +123,11 @@ size, which the specification states.
   the freeze, whose output register differs. Its last two violations (M3
   shorts) and run 13's last one lie at the corner of the notch where row 3's
   buses turn down the gap to column 0; room there needs a new placement.
-- `make signoff` has not been run end to end; its parts ran one by one.
+- `make signoff` has not been run end to end; its parts ran one by one. It
+  now runs the independent parts side by side (the tile's sign-off beside
+  the cluster's last stages, the layout-only checks beside the cluster's
+  sign-off, flat timing two runs at a time), which has run on stub commands
+  only.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
   slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
@@ -165,7 +169,7 @@ levels, the lookup round trip check and its self-test, the mutants, the tile's
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit 882d290 (52 min, beside a detailed routing run). Other targets:
+commit 59a5ada (35 min, beside a detailed routing run). Other targets:
 
 | target | what it does |
 |---|---|
