@@ -39,9 +39,10 @@ cluster-route: $(CLUSTER_RESULTS)/5_route.odb
 cluster-eco: $(CLUSTER_RESULTS)/6_1_fill.odb
 cluster-final: $(CLUSTER_RESULTS)/6_final.gds
 
-# The back end runs on eight threads, also fixed.
+# The back end runs on twelve threads, also fixed, since detailed routing is its longest stage and
+# nothing else of size runs beside it.
 CLUSTER_TILE_GDS ?= $(CLUSTER_ROOT)/build/flow_tile/results/asap7/eam_tile/base/6_final.gds
-CLUSTER_BACKEND = $(subst flow/cluster/config.mk,flow/cluster/backend.mk,$(subst NUM_CORES=4,NUM_CORES=8,$(CLUSTER_ORFS))) \
+CLUSTER_BACKEND = $(subst flow/cluster/config.mk,flow/cluster/backend.mk,$(subst NUM_CORES=4,NUM_CORES=12,$(CLUSTER_ORFS))) \
                   'DONT_USE_CELLS=$(CLUSTER_DONT_USE)' TILE_GDS=$(CLUSTER_TILE_GDS)
 
 # stage stamps
@@ -75,11 +76,16 @@ $(CLUSTER_STAMPS)/cts: $(CLUSTER_STAMPS)/place CLUSTER_FORCE
 $(CLUSTER_STAMPS)/grt: $(CLUSTER_STAMPS)/cts CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< flow/cluster/route_layers.tcl
 
+# Detailed routing ends after CLUSTER_ROUTE_PASSES passes. Two routings of the same global route
+# reached 3 violations after 33 passes and 2 after 47, then ran single passes of 1 to 1.5 h on those
+# two without a gain up to pass 64.
+CLUSTER_ROUTE_PASSES ?= 40
 $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
-	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $<
+	@echo 'CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES)' > $@.settings
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings
 
 $(CLUSTER_STAMPS)/eco: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
-	@echo 'CLUSTER_ECO=$(CLUSTER_ECO)' > $@.settings
+	@printf 'CLUSTER_ECO=%s\nCLUSTER_ROUTE_PASSES=%s\n' '$(CLUSTER_ECO)' '$(CLUSTER_ROUTE_PASSES)' > $@.settings
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings flow/cluster/eco.tcl \
 	    flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
@@ -106,7 +112,8 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_STAMPS)/grt $(CLUSTER_RESULTS)/4_cts.o
 	$(CLUSTER_BACKEND) PRE_GLOBAL_ROUTE_TCL=$(CLUSTER_ROOT)/flow/cluster/route_layers.tcl do-5_1_grt
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route $(CLUSTER_RESULTS)/5_1_grt.odb
-	$(CLUSTER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CLUSTER_BACKEND) DETAILED_ROUTE_END_ITERATION=$(CLUSTER_ROUTE_PASSES) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The post-route ECO (eco.tcl) writes 6_1_fill.odb and its SDC in place of the stock fill step.
 # CLUSTER_ECO=0 takes the stock fill step instead, for the routed layout as it stands.
@@ -115,7 +122,8 @@ $(CLUSTER_RESULTS)/6_1_fill.odb: $(CLUSTER_STAMPS)/eco $(CLUSTER_RESULTS)/5_rout
 ifeq ($(CLUSTER_ECO),0)
 	$(CLUSTER_BACKEND) do-6_1_fill do-6_1_fill.sdc
 else
-	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CLUSTER_BACKEND) DETAILED_ROUTE_END_ITERATION=$(CLUSTER_ROUTE_PASSES) \
+	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 endif
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/6_1_fill.odb

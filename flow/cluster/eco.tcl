@@ -387,8 +387,9 @@ if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] && $::env(MAX_REPAIR_ANTEN
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement
 }
+# As many passes as the flow's detailed routing (CLUSTER_ROUTE_PASSES in cluster.mk).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
