@@ -21,32 +21,6 @@ set x_low [expr {[[$table3 getBBox] xMax] + $halo}]
 set x_high [expr {[[$corner_tile getBBox] xMin] - $halo}]
 set y_low [[$table3 getBBox] yMin]
 
-# Corner keep-out
-# The notch's corner is where row 3's buses and the fabric outputs turn down the gap. With cells up to
-# the corner, detailed routing kept its last violations there (an M2 spacing 8.5 um below the corner,
-# two M3 shorts on it) and ran passes of over an hour on them. A hard placement blockage keeps cells
-# out of CLUSTER_CORNER_KEEPOUT (west and north of the corner, down the gap, in um), the whole gap wide.
-lassign $::env(CLUSTER_CORNER_KEEPOUT) keep_west keep_north keep_south
-set microns [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set outline [odb::Polygon_getPoints [$block getDieAreaPolygon]]
-set notch_east ""
-for {set index 0} {$index < [$outline size]} {incr index} {
-  set point [$outline get $index]
-  if {[$point getX] != [$die xMin] && [$point getX] != [$die xMax] && [$point getY] != [$die yMin] && [$point getY] != [$die yMax]} {
-    set notch_east [$point getX]
-    set notch_top [$point getY]
-  }
-}
-if {$notch_east eq ""} {
-  utl::error FLW 932 "bend: the outline has no notch corner"
-}
-set keep_box [list [expr {$notch_east - round($keep_west * $microns)}] [expr {$notch_top - round($keep_south * $microns)}] \
-  [[$corner_tile getBBox] xMin] [expr {$notch_top + round($keep_north * $microns)}]]
-odb::dbBlockage_create $block {*}$keep_box
-utl::info FLW 933 [format "bend: corner keep-out from (%.3f, %.3f) to (%.3f, %.3f) um" \
-  {*}[lmap value $keep_box {expr {double($value) / $microns}}]]
-
 set named {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_bend[./]} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -64,14 +38,6 @@ foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-
-# The keep-out counts as taken on every row it crosses.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [lindex $keep_box 3] && [$box yMax] > [lindex $keep_box 1]} {
-    dict lappend taken [$box yMin] [list [lindex $keep_box 0] [lindex $keep_box 2]]
   }
 }
 

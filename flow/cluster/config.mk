@@ -60,7 +60,7 @@ export CLUSTER_CHANNEL = 6
 export CLUSTER_GAP = 10
 export CLUSTER_SRAM_HALO = 1
 export CLUSTER_MIN_ROW = 14
-# Hard placement blockage at the notch's corner: um west of it, north of it and down the gap (bend.tcl)
+# Core left out at the notch's corner: um west of it, above it and down the gap (floorplan.tcl)
 export CLUSTER_CORNER_KEEPOUT = 5.4 5.4 10.8
 export MACRO_ROWS_HALO_X = $(CLUSTER_SRAM_HALO)
 export MACRO_ROWS_HALO_Y = $(CLUSTER_SRAM_HALO)

@@ -129,9 +129,19 @@ set die_height [expr {[round_up [expr {$base + 3 * $row_step + $tile_height + $c
 set die_outline [list \
   $spine_east 0 $die_width 0 $die_width $die_height \
   0 $die_height 0 $notch_top $spine_east $notch_top]
+# The core also leaves out the notch's corner (CLUSTER_CORNER_KEEPOUT: um west of the corner, above it
+# and down the gap), across the whole gap. Row 3's buses and the fabric outputs turn there, and with
+# cells up to the corner detailed routing kept its last violations there (an M2 spacing 8.5 um below
+# it, two M3 shorts on it) and ran passes of over an hour on them. No rows means no cells, and the row
+# ends get their end caps outside it.
+lassign $::env(CLUSTER_CORNER_KEEPOUT) keep_west keep_north keep_south
+set keep_x [expr {$spine_east - [round_up [to_dbu $keep_west] $site_width]}]
+set keep_low [expr {$base + (($notch_top - [to_dbu $keep_south] - $base) / $row_height) * $row_height}]
+set keep_high [expr {$notch_top + $row_height + [round_up [to_dbu $keep_north] $row_height]}]
 set core_outline [list \
   $spine_east $base $die_width $base $die_width [expr {$die_height - $row_height}] \
-  0 [expr {$die_height - $row_height}] 0 [expr {$notch_top + $row_height}] $spine_east [expr {$notch_top + $row_height}]]
+  0 [expr {$die_height - $row_height}] 0 [expr {$notch_top + $row_height}] $keep_x [expr {$notch_top + $row_height}] \
+  $keep_x $keep_high $tile_x0 $keep_high $tile_x0 $keep_low $spine_east $keep_low]
 initialize_floorplan -die_area [lmap value $die_outline {to_um $value}] -core_area [lmap value $core_outline {to_um $value}] \
   -site [$site getName]
 source $::env(MAKE_TRACKS)
@@ -148,6 +158,11 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer 0 0 $spine_east $notch_top
   }
 }
+
+# Corner keep-out: the placers see a hard blockage there as well.
+odb::dbBlockage_create $block $keep_x $keep_low $tile_x0 $keep_high
+puts [format "floorplan: corner keep-out from (%.3f, %.3f) to (%.3f, %.3f) um" \
+  [to_um $keep_x] [to_um $keep_low] [to_um $tile_x0] [to_um $keep_high]]
 
 # Tile array
 dict for {row tiles_of_row} $tiles {
