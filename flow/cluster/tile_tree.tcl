@@ -222,7 +222,23 @@ foreach iterm [$port_net getITerms] {
 }
 set spine_tree [expr {$spine_arrival - [pin_arrival [get_pins [[[lindex $spine_loads 0] getInst] getName]/A]]}]
 set start [expr {$tile_arrival + $insertion - $spine_tree - 60}]
-set tap $port_net
+# Trunk net at an index (-1 for the port's net), with the place of its driver.
+proc trunk_tap {index} {
+  global trunk_nets port_net port_x port_y
+  if {$index < 0} {
+    return [list $port_net $port_x $port_y]
+  }
+  set net [lindex $trunk_nets $index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  return [list $net $x $y]
+}
+
+set tap_index -1
+set index 0
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -230,26 +246,47 @@ foreach net $trunk_nets {
     }
   }
   if {[pin_arrival [get_pins [$driver getName]/Y]] <= $start} {
-    set tap $net
-    set tap_driver $driver
+    set tap_index $index
   }
+  incr index
 }
-set tap_x $port_x
-set tap_y $port_y
-if {$tap ne $port_net} {
-  lassign [$tap_driver getLocation] tap_x tap_y
-}
+lassign [trunk_tap $tap_index] tap tap_x tap_y
 set spine_head [delay_buffer clk_spine_tap $::env(CTS_BUF_LIST) $tap $tap_x $tap_y $spine_loads]
 utl::info FLW 989 [format "clock: spine's tree of %.1f ps fed from %s" $spine_tree [$tap getName]]
 estimate_parasitics -placement
 lassign [arrivals] tile_arrival spine_arrival
 
+# The 60 ps allowed for the wire to the spine's root is an estimate. Where the spine comes out later
+# than the tiles' flops, its head moves up the trunk one net at a time, since a delay at the tiles'
+# root would delay a spine fed from the trunk as much.
+while {$tile_arrival + $insertion - $spine_arrival <= -$::env(CLUSTER_CLOCK_BALANCE) && $tap_index >= 0} {
+  incr tap_index -1
+  lassign [trunk_tap $tap_index] tap tap_x tap_y
+  set head_input [$spine_head findITerm A]
+  $head_input disconnect
+  $head_input connect $tap
+  $spine_head setLocation $tap_x $tap_y
+  estimate_parasitics -placement
+  lassign [arrivals] tile_arrival spine_arrival
+  utl::info FLW 934 [format "clock: spine's tree moved up to %s, tiles' flops about %.1f ps, spine registers %.1f ps" \
+    [$tap getName] [expr {$tile_arrival + $insertion}] $spine_arrival]
+}
+
 set added 0
 set delay_master $::env(CLUSTER_CLOCK_DELAY_CELL)
+set last_offset ""
 while {$added < 40} {
   set offset [expr {$tile_arrival + $insertion - $spine_arrival}]
   if {abs($offset) < $::env(CLUSTER_CLOCK_BALANCE)} {
     break
+  }
+  # Each buffer must bring the two sides closer; one that does not is a tree this loop cannot balance.
+  if {$last_offset ne "" && abs($offset) >= abs($last_offset)} {
+    utl::error FLW 935 [format "clock: a delay buffer left the sides %.1f ps apart, from %.1f ps" $offset $last_offset]
+  }
+  set last_offset $offset
+  if {$offset < 0 && $tap ne $port_net} {
+    utl::error FLW 936 "clock: spine registers later than the tiles' flops while fed from the trunk"
   }
   if {$offset > 0} {
     set spine_head [delay_buffer clk_spine_delay_$added $delay_master $tap $tap_x $tap_y \
