@@ -17,7 +17,9 @@ and a four-row, three-column tile array.
 ## Status
 
 Not signed off. The tile is signed off: its full `signoff run` says SIGNOFF
-PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record.
+PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
+rebuilt from an empty build folder by `make signoff` (run tile-10, commit
+e7eb5ec) it passes again with every record figure equal.
 The RTL is frozen at commit 8e5c5dc. The cluster is routed to GDS (run
 cluster-13, from the RTL one commit before the freeze) and its full `signoff
 run` ends in SIGNOFF FAIL: DRC, LVS, IR drop, levels, equivalence, gate
@@ -25,11 +27,14 @@ simulation, mutants and coverage pass, while setup (-144 ps at SS on the
 fabric input), hold (-28 ps at FF), port-register skew, slew, 286
 unconstrained scan inputs, one router violation and the record fail; each is
 in `signoff/pending`. Flat timing closes every tile hop at SS and FF in
-both modes but misses the 100 ps flat skew (207.9 ps at SS). The frozen RTL (run
-cluster-14) is in its third detailed routing, which reaches 2 violations at
-the notch's corner after 47 passes and then runs passes of over an hour on
-the two routing boxes around them, so it has no sign-off yet. A post-route ECO stage
-(`flow/cluster/eco.tcl`) balances the clock tree on extracted parasitics and
+both modes but misses the 100 ps flat skew (207.9 ps at SS). The frozen RTL
+has no sign-off yet. Run cluster-14's detailed routings stalled on two shorts
+at the notch's corner; run cluster-17, started by `make signoff` from an
+empty build folder, leaves that corner out of the core, limits detailed
+routing to 40 passes and fixes the clock balance, passed global route
+without overflow at -19.2 ps setup with hold met, and was in detailed
+routing (137 violations after 10 of its 40 passes, at run 14's pace) when
+this was written. A post-route ECO stage (`flow/cluster/eco.tcl`) balances the clock tree on extracted parasitics and
 repairs slew, setup and hold; on run 13's layout it brought the clock sinks
 from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold met,
 before its rerouting, which was not run to the end (run cluster-16). A
@@ -118,16 +123,21 @@ size, which the specification states.
   650 to 720 ps at SS, because the matched tree from the north-edge clock
   port to twelve pins spread over 450 x 360 um takes 540 ps, and the 5%
   variation on it costs the port paths about 70 ps.
-- The frozen RTL's detailed routing (run cluster-14) had not ended when this
-  was written, so the cluster's sign-off rests on the RTL one commit before
-  the freeze, whose output register differs. Its last two violations (M3
-  shorts) and run 13's last one lie at the corner of the notch where row 3's
-  buses turn down the gap to column 0; room there needs a new placement.
-- `make signoff` has not been run end to end; its parts ran one by one. It
-  now runs the independent parts side by side (the tile's sign-off beside
-  the cluster's last stages, the layout-only checks beside the cluster's
-  sign-off, flat timing two runs at a time), which has run on stub commands
-  only.
+- The cluster's sign-off rests on the RTL one commit before the freeze,
+  whose output register differs. Run 14's last two violations (M3 shorts)
+  and run 13's last one lie at the corner of the notch where row 3's buses
+  turn down the gap to column 0. Run 17 leaves that corner out of the core
+  (no rows, a hard placement blockage) and was in detailed routing (137
+  violations after 10 of its 40 passes, at run 14's pace) when this was
+  written; whether the corner routes clean is not known yet.
+- `make signoff` ran from an empty build folder (run 17, `CLUSTER_ECO=0`):
+  the tile's build and its sign-off (PASS, 17 min) beside the cluster's
+  stages, which stopped twice on flow faults that this run found (the clock
+  balance, then one overflow after hold repair at 12% derating), each fixed
+  and the run started again. It had not reached the cluster's sign-off, the
+  own checks or flat timing when this was written. The cluster's global
+  route takes 1 h 17 min, 71 min of it in hold repair, and its detailed
+  routing over two hours, so the whole run takes about six hours.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
   slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
@@ -169,7 +179,7 @@ levels, the lookup round trip check and its self-test, the mutants, the tile's
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit 59a5ada (35 min, beside a detailed routing run). Other targets:
+commit 27f6a9f (33 min, beside the cluster's global route). Other targets:
 
 | target | what it does |
 |---|---|
@@ -177,7 +187,7 @@ commit 59a5ada (35 min, beside a detailed routing run). Other targets:
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
-| `make tile-final`, `make cluster-final` | one level through routing and GDS (the cluster with its post-route ECO, `make cluster-eco`) |
+| `make tile-final`, `make cluster-final` | one level through routing and GDS (the cluster with its post-route ECO, `make cluster-eco`; `CLUSTER_ECO=0` takes the stock fill step instead) |
 | `make check-layout-tile`, `make check-layout-cluster`, `make check-layout-bad` | the layout checks and their bad inputs |
 | `make early` | `signoff run --early` on both levels |
 
