@@ -68,12 +68,82 @@ Detailed routing
 ----------------
 
 Started at 15:14 at twelve threads.
-The violations after each pass, as far as this record goes::
+The violations after each pass::
 
-    pass (from 0)  0       1      2      3      4    5    6    7    8    9
-    violations     22,685  6,458  4,910  1,079  595  485  315  273  265  137
+    pass (from 0)  0       1      2      3      4    6    9    12  16  19  20  22  29  30
+    violations     22,685  6,458  4,910  1,079  595  315  137  67  24  7   3   2   1   0
 
-Pass 0 took about 21 min and pass 4 ended 1 h 6 min in, as in run 14 at
-eight threads (1 h 11 min to pass 3), so twelve threads did not make the
-routing faster. Nothing after detailed routing had run when this was
-written: no fill, final report, GDS or sign-off for this run.
+It ended clean after 31 passes, in 2 h 25 min (22.4 GB peak). Pass 0 took
+about 21 min and pass 4 ended 1 h 6 min in, as in run 14 at eight threads
+(1 h 11 min to pass 3), so twelve threads did not make the routing faster;
+what it saved is the stall. After ten passes most violations lay around
+(24 to 27, 95) um, above the notch by the fabric input pins, not at the
+corner. So the corner kept free routes clean, where run 14 stalled at 2 and
+run 13 ended at 1.
+
+Fill, final report and GDS took a few minutes. The flow's extracted
+figures (final report)::
+
+    wns max -479.15
+    worst slack min -53.45
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/cluster.toml`` in full on this
+layout (``build/signoff/cluster-full``, 40 min, most of it DRC)::
+
+    SIGNOFF FAIL cluster (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; open: constrained, record
+
+DRC, LVS, the levels, crossings, equivalence, gate simulation, bench,
+coverage, mutants, power, corners, SDC and exceptions pass; what fails:
+
+- ``slack``: setup at SS -479 ps, from ``g_port[3].u_port.coef_data[27]``
+  into ``u_bend.coef_out_data[27]`` (178 endpoints); -145 ps at TT and
+  -3.8 ps at FF on the embedding evaluator; -10.4 ps on ``fab_out_valid``;
+  hold -53 ps at FF and -29 ps at TT, worst at the bend, then the ring
+  node's and the crossing's registers (89 endpoints at FF).
+- ``clocks``: clock slew at TT 201.75 ps on the bend registers' clock pins
+  (321 of 6,650 pins over 60 ps); one port register
+  (``u_bend.coef_out_data[14]``) 79 ps from the mean arrival at SS.
+- ``electrical``: 385 pins over 0.32 ns at SS, one pin over its capacitance.
+- ``ir``: 2.77% against 2%, at ``clkbuf_leaf_116_clk_regs`` (18.3, 100.2) um.
+- ``constrained``: the 281 scan inputs of atom slots 3, 7, 11 and 15, as
+  before (open, an RTL change after the freeze).
+- ``routing``: only the pending row of run 13's router violation, which
+  nothing fails under now (the row is removed).
+
+Almost every new miss is at row 3's bend, and the cause is the spine's
+clock tree there. The bend registers sit at x 52 to 72 um, y 97 to 109 um,
+and their clock leaves are driven from far away: ``clkbuf_leaf_127`` and
+``clkbuf_leaf_118`` from x 17.9 um (40.6 and 49.5 um across), and
+``clkbuf_leaf_113`` from (71.0, 177.9) um, 72.6 um above them. The tree's
+buffers for that region stand in a column at x 17.9 um, the first site east
+of the west SRAMs' halo, from y 94 to 112 um; a likely cause, not checked,
+is that the tree builder placed them over the SRAMs or the notch and
+legalization moved them to the nearest free sites. The IR-drop hot spot
+lies in the same column. Read from ``6_final.odb`` by a short
+OpenROAD script; whether run 14's tree had the same column was not checked.
+The worst setup path shows what followed. Hold repair at global route put
+14 hold buffers (about 1.24 ns) between ``g_port[3].u_port.coef_data[27]``
+and ``u_bend.coef_out_data[27]``. On the extracted layout the bend
+register's clock arrives at 0.634 ns, 5 ps after the launching register's
+0.629 ns, so the buffers serve no hold need there and the path misses
+setup by 479 ps. The repair worked on estimated parasitics, in which the
+bend's long leaf nets were slower (its log held ``u_bend.res_out_data[19]``
+at -43.1 ps of hold for 120 iterations). It is run 13's pattern (22 hold buffers on ``fab_in_data[73]``),
+which the ECO stage's hold-buffer bypass on failing setup paths addresses.
+What the next run needs is leaf buffers at the bend: the tree builder kept
+off the SRAMs and the notch (placement blockages are not seen by it), or the
+bend's registers given a tree of their own by script, as the tiles' is.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh SS func`` and ``FF func`` ran by hand on this run's
+sign-off parasitics (``FLAT_BUILD=build/flat_timing_c17``, 18 min and 11 GB
+each) while the sign-off's DRC ran. Every tile hop closes but row 3's spine
+into the bend (setup -479.2 ps at SS, hold -51.0 ps at FF) and tile (3,0)
+into the bend (hold -18.4 ps at FF). The clk arrivals spread over 175.0 ps
+at SS (tiles' flops 626.1 to 705.0 ps, spine registers 596.7 to 763.2 ps)
+and 156.9 ps at FF, against 100 ps; run 13 had 207.9 and 182.1 ps.

@@ -24,4 +24,4 @@ cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; det
 cluster-15,cluster,cb76f06,cts,-87.2,-10060,9.8,35,,,clock tree nets above the leaves at double width and spacing; figures after the tree; global route ended with 35 overflows around the notch corner; reverted
 cluster-16,cluster,c47dc6f,eco,-98.2,-8342,5.0,,,,post-route ECO on cluster-13 layout before rerouting: clock sinks 539.8-734.1 ps to 683.0-721.5 ps planned; 458 slew misses to 10; stopped in detailed routing
 tile-10,tile,e7eb5ec,final,0.9,0,8.6,0,0,7524,clean rebuild on a new machine; full sign-off from make signoff: PASS, every record figure equal to run 09's
-cluster-17,cluster,27f6a9f,grt,-19.2,-77,10.0,0,,,frozen RTL from an empty build folder by make signoff; notch corner out of the core; spine tree moved up the trunk; 10% derating; 767 hold buffers; detailed routing 137 violations after 10 passes at 16:57
+cluster-17,cluster,27f6a9f,final,-479.2,,-53.4,0,0,6151,frozen RTL from an empty build folder by make signoff; notch corner out of the core routes clean in 31 passes; full sign-off FAIL (routing row stale ir slack clocks electrical; open constrained record); DRC LVS pass; misses at row 3's bend (leaf buffers 40-73 um away; 1.24 ns of hold buffers); flat skew 175.0 ps

@@ -20,25 +20,28 @@ Not signed off. The tile is signed off: its full `signoff run` says SIGNOFF
 PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
 rebuilt from an empty build folder by `make signoff` (run tile-10, commit
 e7eb5ec) it passes again with every record figure equal.
-The RTL is frozen at commit 8e5c5dc. The cluster is routed to GDS (run
-cluster-13, from the RTL one commit before the freeze) and its full `signoff
-run` ends in SIGNOFF FAIL: DRC, LVS, IR drop, levels, equivalence, gate
-simulation, mutants and coverage pass, while setup (-144 ps at SS on the
-fabric input), hold (-28 ps at FF), port-register skew, slew, 286
-unconstrained scan inputs, one router violation and the record fail; each is
-in `signoff/pending`. Flat timing closes every tile hop at SS and FF in
-both modes but misses the 100 ps flat skew (207.9 ps at SS). The frozen RTL
-has no sign-off yet. Run cluster-14's detailed routings stalled on two shorts
-at the notch's corner; run cluster-17, started by `make signoff` from an
-empty build folder, leaves that corner out of the core, limits detailed
-routing to 40 passes and fixes the clock balance, passed global route
-without overflow at -19.2 ps setup with hold met, and was in detailed
-routing (137 violations after 10 of its 40 passes, at run 14's pace) when
-this was written. A post-route ECO stage (`flow/cluster/eco.tcl`) balances the clock tree on extracted parasitics and
-repairs slew, setup and hold; on run 13's layout it brought the clock sinks
-from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold met,
-before its rerouting, which was not run to the end (run cluster-16). A
-picture of the routed cluster is in `doc/cluster_layout.png`.
+The RTL is frozen at commit 8e5c5dc. The frozen RTL's cluster is routed to
+GDS with no router violation (run cluster-17, commit 27f6a9f, built from an
+empty build folder by `make signoff`) and its full `signoff run` ends in
+SIGNOFF FAIL: DRC, LVS, routing, the levels, crossings, equivalence, gate
+simulation, bench, coverage, mutants and power pass, while setup (-479 ps
+at SS into row 3's bend), hold (-53 ps at FF, at the bend), clock slew at
+the bend (202 ps at TT), one port register's skew, slew, one pin's
+capacitance, IR drop (2.77%), 281 unconstrained scan inputs and the record
+fail or stay open; each is in `signoff/pending`. Almost all of it comes
+from the spine's clock tree at the bend: its leaf buffers stand 40 to 73 um
+from the bend's registers, and hold repair on estimated parasitics put 1.24
+ns of buffers on a path whose clocks differ by 5 ps once extracted. The
+notch's corner, now left out of the core, routes clean in 31 passes (runs
+13 and 14 kept one and two violations there). Flat timing closes every tile
+hop but row 3's into the bend, and the clk arrivals spread over 175.0 ps at
+SS against 100 ps. A post-route ECO stage (`flow/cluster/eco.tcl`, not run
+on run 17) balances the clock tree on extracted parasitics and removes hold
+buffers on failing setup paths; on run 13's layout it brought the clock
+sinks from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold
+met, before its rerouting, which was not run to the end (run cluster-16). A
+picture of run 17's routed cluster is in `doc/cluster_layout.png` (drawn by
+`scripts/layout_picture.py --top-layer M7` from its GDS).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -57,23 +60,23 @@ picture of the routed cluster is in `doc/cluster_layout.png`.
 | cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% | 3c7c861, `--only mutants,coverage` |
 | channels | at most 10 um | 6.05 to 9.67 um | 0225a24, cluster floorplan check |
 | cluster SLVT share | at most 25% | 13.6% placed | 0225a24, `make check-layout-cluster` on the placed cluster |
-| cluster setup at SS | 0 ps | -144.3 ps sign-off (341 endpoints, fabric input); -19.7 ps after global route with the frozen RTL | 084f0b9, cluster-13 (full sign-off); 0225a24, cluster-14 |
-| cluster hold at FF | 0 ps | -28.1 ps (16 endpoints) | 084f0b9, cluster-13 |
-| cluster global route | no overflow | none (15% derating; 12% for the frozen RTL) | cluster-13, cluster-14 |
-| every tile hop, flat, func mode | 0 ps | SS: worst setup +3.1 ps, hold +32.0 ps; FF: worst setup +373.1 ps, hold +6.7 ps, over 26 hop classes | 084f0b9, cluster-13, `scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | SS: worst hold +32.0 ps; FF: worst hold +6.7 ps; setup over 9 ns | 084f0b9 layout, cluster-13, `scripts/flat_timing.sh SS shift` and `FF shift` (commit 0fabb9a) |
+| cluster setup at SS | 0 ps | -479.2 ps sign-off (178 endpoints, spine into row 3's bend); -19.2 ps after global route | 27f6a9f, cluster-17 (full sign-off) |
+| cluster hold at FF | 0 ps | -53.4 ps (89 endpoints, worst at the bend) | 27f6a9f, cluster-17 |
+| cluster global route | no overflow | none (10% derating) | 27f6a9f, cluster-17 |
+| every tile hop, flat, func mode | 0 ps | every hop but row 3's into the bend: spine > bend setup -479.2 ps at SS, hold -51.0 ps at FF; tile (3,0) > bend hold -18.4 ps at FF; next worst setup +45.0 ps (tile (2,0) > spine) | 27f6a9f, cluster-17, `FLAT_BUILD=build/flat_timing_c17 scripts/flat_timing.sh SS func` and `FF func` |
+| every tile hop, flat, shift mode | 0 ps | SS: worst hold +32.0 ps; FF: worst hold +6.7 ps; setup over 9 ns (not run on cluster-17) | 084f0b9 layout, cluster-13, `scripts/flat_timing.sh SS shift` and `FF shift` (commit 0fabb9a) |
 | scan chains of the cluster | every chain shifts | 40 of 40 pass | 084f0b9, cluster-13, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 207.9 ps at SS (tiles' flops 614 to 696 ps, spine registers 575 to 783 ps), 182.1 ps at FF | 084f0b9, cluster-13, `scripts/flat_timing.sh` |
-| cluster port-register skew | 44 ps (5%) | 154 ps, 93 of 338 over | 084f0b9, cluster-13 |
-| cluster clock slew at TT | 60 ps | 55.0 ps | 084f0b9, cluster-13 |
-| cluster IR drop (static) | 2.0% | 1.78% | 084f0b9, cluster-13 |
-| cluster DRC, LVS | clean | clean | 084f0b9, cluster-13 |
-| cluster routing layers | M7 | M2 to M7, 1 router violation (M2 spacing) | 084f0b9, cluster-13 |
-| cluster cells | 24,000 estimated, 36,000 checked | 29,647 logic cells (size check passes); 686,215 at all levels | 084f0b9, cluster-13 |
+| compute-domain skew, flat | 100 ps | 175.0 ps at SS (tiles' flops 626.1 to 705.0 ps, spine registers 596.7 to 763.2 ps), 156.9 ps at FF | 27f6a9f, cluster-17, `scripts/flat_timing.sh` |
+| cluster port-register skew | 44 ps (5%) | 79 ps at SS, 1 of 338 over (`u_bend.coef_out_data[14]`) | 27f6a9f, cluster-17 |
+| cluster clock slew at TT | 60 ps | 201.75 ps at the bend's registers, 321 of 6,650 clock pins over | 27f6a9f, cluster-17 |
+| cluster IR drop (static) | 2.0% | 2.77% (at a column of clock buffers above the notch) | 27f6a9f, cluster-17 |
+| cluster DRC, LVS | clean | clean | 27f6a9f, cluster-17 |
+| cluster routing layers | M7 | M2 to M7, no router violation (31 passes) | 27f6a9f, cluster-17 |
+| cluster cells | 24,000 estimated, 36,000 checked | 30,181 logic cells (size check passes) | 27f6a9f, cluster-17 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
 tile, the cluster figures from `signoff run signoff/cluster.toml` on run
-cluster-13 (in a work tree at its commit, so that RTL and layout match) or
+cluster-17 (frozen RTL, flow at commit 27f6a9f) or
 from the project's scripts and the flow's reports where the table says so.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
@@ -94,26 +97,34 @@ size, which the specification states.
   layout checks (the routed tile passes every item). `make signoff` runs them
   after both levels' `signoff run`.
 - The cluster's floorplan, placement, spine scan chains, clock structure,
-  routing to M7 and GDS, with DRC, LVS, IR drop and the levels check passing
-  in its full `signoff run`, every tile hop closing in flat timing at SS and
-  FF in both modes, and all 40 scan chains (1,200 to 1,203 flops through the tiles' rows, 291 to
-  1,076 in the spine) passing the scan shift simulation of its netlist.
+  routing to M7 without a router violation and GDS, with DRC, LVS, routing
+  and the levels check passing in its full `signoff run` (run 17); on run 13
+  every tile hop closed in flat timing at SS and FF in both modes, and all
+  40 scan chains (1,200 to 1,203 flops through the tiles' rows, 291 to
+  1,076 in the spine) passed the scan shift simulation of its netlist.
 
 ### Open
-- The cluster's sign-off misses, each in `signoff/pending` with its figure:
-  setup at SS on `fab_in_data` into the fabric input register (-144 ps,
-  341 endpoints), hold at FF in the embedding evaluator's fraction shift
-  register (-28 ps), 93 port registers further than 44 ps from the mean
-  clock arrival, 458 slew violations at SS, 286 scan inputs behind clock
-  gates that are held off in every mode, one router violation and the record
-  row. The crossings found by that run now have entries and pass on their own.
-- Flat skew: 207.9 ps against 100 ps (run cluster-13). The extracted layout
-  clocks one subtree of the spine, 141 fabric input registers behind a 210 um
-  tree net, 150 ps after the rest, where the placement estimate had the whole
-  spine within 82 ps. A double-width rule on the tree's upper nets overflowed
-  global route around the notch (run cluster-15, reverted); the ECO stage
-  pads the tree on extracted parasitics instead (run cluster-16, planned
-  spread 38.5 ps), and has still to be routed, extracted and signed off.
+- The cluster's sign-off misses (run 17), each in `signoff/pending` with
+  its figure: setup at SS into row 3's bend (-479 ps, 178 endpoints), at TT
+  (-145 ps) and FF (-3.8 ps) on the embedding evaluator and on
+  `fab_out_valid` (-10.4 ps); hold at FF (-53 ps, worst at the bend); clock
+  slew at the bend (202 ps at TT); one port register 79 ps from the mean
+  arrival; 385 slew violations at SS; one pin over its capacitance; IR drop
+  2.77%; 281 scan inputs behind clock gates that are held off in every
+  mode; and the record row.
+- The spine's clock tree at the bend: the bend's 325 registers are clocked
+  by leaf buffers 40 to 73 um away, from a column of BUFx12 at x 17.9 um
+  (the first sites east of the west SRAMs) that is also the IR-drop hot
+  spot; why the tree builder put them there was not checked. Hold repair at
+  global route, on estimated parasitics, then put 14 hold buffers (1.24 ns)
+  on a spine-to-bend path whose clocks differ by 5 ps once extracted. The
+  next run needs leaf buffers at the bend (a tree of its own by script, as
+  the tiles have) and the ECO stage's hold-buffer bypass.
+- Flat skew: 175.0 ps against 100 ps at SS, 156.9 ps at FF (run 17; run 13
+  had 207.9 ps, with 141 fabric input registers behind a 210 um tree net).
+  The ECO stage pads the tree on extracted parasitics (run cluster-16,
+  planned spread 38.5 ps on run 13's layout), and has still to be run to
+  the end.
 - The ECO stage reroutes the whole design (the router rereads every guide),
   so it costs as much as the first detailed routing, about 2 h 45 min.
 - Setup on `fab_out_ready` into the output register: -98.2 ps after the ECO's
@@ -123,27 +134,22 @@ size, which the specification states.
   650 to 720 ps at SS, because the matched tree from the north-edge clock
   port to twelve pins spread over 450 x 360 um takes 540 ps, and the 5%
   variation on it costs the port paths about 70 ps.
-- The cluster's sign-off rests on the RTL one commit before the freeze,
-  whose output register differs. Run 14's last two violations (M3 shorts)
-  and run 13's last one lie at the corner of the notch where row 3's buses
-  turn down the gap to column 0. Run 17 leaves that corner out of the core
-  (no rows, a hard placement blockage) and was in detailed routing (137
-  violations after 10 of its 40 passes, at run 14's pace) when this was
-  written; whether the corner routes clean is not known yet.
 - `make signoff` ran from an empty build folder (run 17, `CLUSTER_ECO=0`):
   the tile's build and its sign-off (PASS, 17 min) beside the cluster's
   stages, which stopped twice on flow faults that this run found (the clock
   balance, then one overflow after hold repair at 12% derating), each fixed
-  and the run started again. It had not reached the cluster's sign-off, the
-  own checks or flat timing when this was written. The cluster's global
-  route takes 1 h 17 min, 71 min of it in hold repair, and its detailed
-  routing over two hours, so the whole run takes about six hours.
+  and the run started again. The cluster's global route takes 1 h 17 min,
+  71 min of it in hold repair, its detailed routing 2 h 25 min, and its
+  full sign-off 40 min, so the whole run takes over six hours. It had not
+  reached its own flat timing when this was written; flat timing in func
+  mode was run by hand on its sign-off parasitics, shift mode was not. The
+  tile's checks could run beside the cluster's build rather than after it.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
   slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
   off, serve no function, and leave 286 scan inputs timed in no mode.
   Generating slots only for present tiles is an RTL change after the freeze.
-- Cluster size: 29,647 logic cells of spine against 24,000 estimated, and
+- Cluster size: 30,181 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
 ### Verification notes
