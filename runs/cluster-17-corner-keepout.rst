@@ -147,3 +147,27 @@ into the bend (setup -479.2 ps at SS, hold -51.0 ps at FF) and tile (3,0)
 into the bend (hold -18.4 ps at FF). The clk arrivals spread over 175.0 ps
 at SS (tiles' flops 626.1 to 705.0 ps, spine registers 596.7 to 763.2 ps)
 and 156.9 ps at FF, against 100 ps; run 13 had 207.9 and 182.1 ps.
+
+``make signoff`` then ran them itself on the same parasitics, with shift
+mode, and ended (exit 1, 4 h 57 min from its last start)::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    pass xprop
+    pass xprop-self-test
+    pass lookup
+    pass scan-shift-tile
+    SIGNOFF FAIL cluster (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; open: constrained, record; not applicable: frozen, antenna, rebuilt, faults
+    pass scan-shift-cluster
+    pass layout-tile
+    pass layout-cluster
+    pass layout-bad
+    FAIL flat-timing-SS-func
+    FAIL flat-timing-FF-func
+    FAIL flat-timing-SS-shift
+    FAIL flat-timing-FF-shift
+
+In shift mode the hops close at SS, and at FF they miss as in func mode at
+the bend (hold -51.0 and -18.4 ps); the skew is the same. All 40 scan chains
+of the cluster shift (1,075 or 1,076 flops in the spine's compute chains,
+291 and 292 in the ring's), and the layout checks pass (channels 6.05 to
+9.67 um, SLVT 14.3% of 42,799 cells, routing on M1 to M7, the notch empty).

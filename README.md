@@ -46,7 +46,7 @@ picture of run 17's routed cluster is in `doc/cluster_layout.png` (drawn by
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | step cycles (`bench_step_cycles`) | at most 2,150 | 2,137 | 8e5c5dc, `signoff run --only bench`; tile-09 |
-| lookup round trip, farthest tile | at most 12 cycles | 9 (tile (3,2); 7 in row 0) | 8e5c5dc, `tb/check_lookup.py` |
+| lookup round trip, farthest tile | at most 12 cycles | 9 (tile (3,2); 7 in row 0) | 8e5c5dc and 27f6a9f (from `make signoff`), `tb/check_lookup.py` |
 | tile setup at SS, 889 ps, 27 ps uncertainty, 5% OCV | 0 ps | +0.9 ps | bcdd2ad, tile-09 (full sign-off) |
 | tile hold at FF, 8 ps uncertainty | 0 ps | +8.6 ps | bcdd2ad, tile-09 |
 | tile utilization | 58% | floorplan at 58.0%, 62.5% routed | bcdd2ad, tile-09 and `make check-layout-tile` |
@@ -58,14 +58,14 @@ picture of run 17's routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
 | cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% | 3c7c861, `--only mutants,coverage` |
-| channels | at most 10 um | 6.05 to 9.67 um | 0225a24, cluster floorplan check |
-| cluster SLVT share | at most 25% | 13.6% placed | 0225a24, `make check-layout-cluster` on the placed cluster |
+| channels | at most 10 um | 6.05 to 9.67 um | 27f6a9f, cluster-17, `make check-layout-cluster` |
+| cluster SLVT share | at most 25% | 14.3% routed (6,102 of 42,799 cells) | 27f6a9f, cluster-17, `make check-layout-cluster` |
 | cluster setup at SS | 0 ps | -479.2 ps sign-off (178 endpoints, spine into row 3's bend); -19.2 ps after global route | 27f6a9f, cluster-17 (full sign-off) |
 | cluster hold at FF | 0 ps | -53.4 ps (89 endpoints, worst at the bend) | 27f6a9f, cluster-17 |
 | cluster global route | no overflow | none (10% derating) | 27f6a9f, cluster-17 |
 | every tile hop, flat, func mode | 0 ps | every hop but row 3's into the bend: spine > bend setup -479.2 ps at SS, hold -51.0 ps at FF; tile (3,0) > bend hold -18.4 ps at FF; next worst setup +45.0 ps (tile (2,0) > spine) | 27f6a9f, cluster-17, `FLAT_BUILD=build/flat_timing_c17 scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | SS: worst hold +32.0 ps; FF: worst hold +6.7 ps; setup over 9 ns (not run on cluster-17) | 084f0b9 layout, cluster-13, `scripts/flat_timing.sh SS shift` and `FF shift` (commit 0fabb9a) |
-| scan chains of the cluster | every chain shifts | 40 of 40 pass | 084f0b9, cluster-13, `scripts/scan_shift.py --level cluster` |
+| every tile hop, flat, shift mode | 0 ps | SS: every hop closes; FF: every hop but row 3's into the bend (spine > bend hold -51.0 ps, tile (3,0) > bend hold -18.4 ps) | 27f6a9f, cluster-17, `scripts/flat_timing.sh SS shift` and `FF shift` from `make signoff` |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass | 27f6a9f, cluster-17, `scripts/scan_shift.py --level cluster` from `make signoff` |
 | compute-domain skew, flat | 100 ps | 175.0 ps at SS (tiles' flops 626.1 to 705.0 ps, spine registers 596.7 to 763.2 ps), 156.9 ps at FF | 27f6a9f, cluster-17, `scripts/flat_timing.sh` |
 | cluster port-register skew | 44 ps (5%) | 79 ps at SS, 1 of 338 over (`u_bend.coef_out_data[14]`) | 27f6a9f, cluster-17 |
 | cluster clock slew at TT | 60 ps | 201.75 ps at the bend's registers, 321 of 6,650 clock pins over | 27f6a9f, cluster-17 |
@@ -140,10 +140,11 @@ size, which the specification states.
   balance, then one overflow after hold repair at 12% derating), each fixed
   and the run started again. The cluster's global route takes 1 h 17 min,
   71 min of it in hold repair, its detailed routing 2 h 25 min, and its
-  full sign-off 40 min, so the whole run takes over six hours. It had not
-  reached its own flat timing when this was written; flat timing in func
-  mode was run by hand on its sign-off parasitics, shift mode was not. The
-  tile's checks could run beside the cluster's build rather than after it.
+  full sign-off 40 min. Its last start ran to the end in 4 h 57 min and
+  exited 1 on the cluster's sign-off and the four flat timing runs, with
+  every other own check passing (x-prop and its self-test, lookup, both
+  levels' scan shift, all layout checks and their bad inputs). The tile's
+  checks could run beside the cluster's build rather than after it.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
   slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
