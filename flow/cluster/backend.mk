@@ -14,6 +14,13 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/parasitics.tcl
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's obstruction-aware mode merges blockages that stand close together and moves a
+# buffer that lands inside them to the merged outline's edge. With the notch's corner kept out, the
+# corner's blockage touches tile (2,0), and 40 clock buffers of the spine went up to 85 um from their
+# registers (run cluster-17: the bend's clock pins at 202 ps of slew, the spine's tree 73 ps longer).
+# Without it, the buffers land at their branch points and detailed placement moves those that fall
+# on an SRAM to its edge.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tiles' tree, the balance and the repair follow in a session of their own (tile_tree.tcl). Delay
 # buffers go in at the root of the earlier side until the tiles' flops and the spine's registers are
