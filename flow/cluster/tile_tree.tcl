@@ -303,7 +303,10 @@ utl::info FLW 995 [format "clock: %d delay buffers, tiles' flops about %.1f ps, 
   $added [expr {$tile_arrival + $insertion}] $spine_arrival]
 
 # SRAM clock pins join the register tree at the nearest leaf buffer that
-# drives flops, so each SRAM is clocked with the spine's registers.
+# drives flops, so each SRAM is clocked with the spine's registers. A leaf of
+# the clock gates' own tree drives only gates, whose CLK pin counts as a
+# sequential cell's too; hung there (runs cluster-17 and 18, u_table3), an
+# SRAM was clocked about 100 ps before the median register.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]]} {
@@ -314,7 +317,8 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend leaves [list $inst $net]
       break
     }
@@ -352,6 +356,17 @@ foreach inst [$block getInsts] {
 source $::env(CLUSTER_SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
+
+# The tree builder balances the clock gates' branches against the free ones
+# only coarsely, and the spine against the tiles only at their roots: delay
+# cells at the early tree nodes bring every sink to the latest one
+# (clock_balance.tcl, as the post-route ECO does on extracted parasitics).
+source [file join [file dirname [info script]] clock_balance.tcl]
+::clock_balance::balance_clock_tree "clock balance" clk_balance_delay
+detailed_placement
+estimate_parasitics -placement
+# The port budgets follow the balanced tree's mean arrival.
+source $::env(CLUSTER_SDC_FILE)
 source [file join [file dirname [info script]] clock_figures.tcl]
 repair_timing_helper
 detailed_placement
