@@ -30,5 +30,10 @@ export CLUSTER_CLOCK_SEGMENT = 100
 export CLUSTER_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLUSTER_CLOCK_BALANCE = 12
 export HOLD_SLACK_MARGIN = 10
+# Repair after global route drives slew and capacitance 20% under their limits: run cluster-17's
+# extracted layout had 385 pins over the slew limit at SS (worst 0.49 ns against 0.32) and one over its
+# capacitance, where the global route's estimate had none.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing and final report
