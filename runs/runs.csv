@@ -25,3 +25,5 @@ cluster-15,cluster,cb76f06,cts,-87.2,-10060,9.8,35,,,clock tree nets above the l
 cluster-16,cluster,c47dc6f,eco,-98.2,-8342,5.0,,,,post-route ECO on cluster-13 layout before rerouting: clock sinks 539.8-734.1 ps to 683.0-721.5 ps planned; 458 slew misses to 10; stopped in detailed routing
 tile-10,tile,e7eb5ec,final,0.9,0,8.6,0,0,7524,clean rebuild on a new machine; full sign-off from make signoff: PASS, every record figure equal to run 09's
 cluster-17,cluster,27f6a9f,final,-479.2,,-53.4,0,0,6151,frozen RTL from an empty build folder by make signoff; notch corner out of the core routes clean in 31 passes; full sign-off FAIL (routing row stale ir slack clocks electrical; open constrained record); DRC LVS pass; misses at row 3's bend (leaf buffers 40-73 um away; 1.24 ns of hold buffers); flat skew 175.0 ps
+cluster-18,cluster,fef4125,final,-45.0,-724.9,1.9,0,0,6009,spine's tree without obstruction-aware legalization (run 17's placement): routes clean in 9 passes (1 h 24 min); full sign-off FAIL (slack; ir and clocks only on stale pending rows; open electrical constrained record); hold clock slew port skew IR pass; 414 slew misses at SS
+cluster-19,cluster,fef4125,eco,-75.2,-1277,10.0,,,,ECO with incremental routing on cluster-17 layout (copy of the stage outside the repository): incremental global route ran; detailed routing of the kept wires started with 666593 violations at 20% of its first pass; stopped
