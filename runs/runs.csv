@@ -27,3 +27,4 @@ tile-10,tile,e7eb5ec,final,0.9,0,8.6,0,0,7524,clean rebuild on a new machine; fu
 cluster-17,cluster,27f6a9f,final,-479.2,,-53.4,0,0,6151,frozen RTL from an empty build folder by make signoff; notch corner out of the core routes clean in 31 passes; full sign-off FAIL (routing row stale ir slack clocks electrical; open constrained record); DRC LVS pass; misses at row 3's bend (leaf buffers 40-73 um away; 1.24 ns of hold buffers); flat skew 175.0 ps
 cluster-18,cluster,fef4125,final,-45.0,-724.9,1.9,0,0,6009,spine's tree without obstruction-aware legalization (run 17's placement): routes clean in 9 passes (1 h 24 min); full sign-off FAIL (slack; ir and clocks only on stale pending rows; open electrical constrained record); hold clock slew port skew IR pass; 414 slew misses at SS
 cluster-19,cluster,fef4125,eco,-75.2,-1277,10.0,,,,ECO with incremental routing on cluster-17 layout (copy of the stage outside the repository): incremental global route ran; detailed routing of the kept wires started with 666593 violations at 20% of its first pass; stopped
+cluster-20,cluster,fb7f5ea,final,-76.7,-1478,-0.7,0,0,6027,clock balance to the latest sink in the tree's session; SRAM clock pins on register leaves; 20% slew and capacitance margins at global route; routes clean in 27 passes (1 h 25 min); full sign-off FAIL (slack electrical; levels only for lack of the tile run in its build folder); slew misses 414 to 80; flat skew 100.8 ps at SS and 62.7 ps at FF; all 40 scan chains pass
