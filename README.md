@@ -21,26 +21,40 @@ PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
 rebuilt from an empty build folder by `make signoff` (run tile-10, commit
 e7eb5ec) it passes again with every record figure equal.
 The RTL is frozen at commit 8e5c5dc. The frozen RTL's cluster is routed to
-GDS with no router violation (run cluster-17, commit 27f6a9f, built from an
-empty build folder by `make signoff`) and its full `signoff run` ends in
-SIGNOFF FAIL: DRC, LVS, routing, the levels, crossings, equivalence, gate
-simulation, bench, coverage, mutants and power pass, while setup (-479 ps
-at SS into row 3's bend), hold (-53 ps at FF, at the bend), clock slew at
-the bend (202 ps at TT), one port register's skew, slew, one pin's
-capacitance, IR drop (2.77%), 281 unconstrained scan inputs and the record
-fail or stay open; each is in `signoff/pending`. Almost all of it comes
-from the spine's clock tree at the bend: its leaf buffers stand 40 to 73 um
-from the bend's registers, and hold repair on estimated parasitics put 1.24
-ns of buffers on a path whose clocks differ by 5 ps once extracted. The
-notch's corner, now left out of the core, routes clean in 31 passes (runs
-13 and 14 kept one and two violations there). Flat timing closes every tile
-hop but row 3's into the bend, and the clk arrivals spread over 175.0 ps at
-SS against 100 ps. A post-route ECO stage (`flow/cluster/eco.tcl`, not run
-on run 17) balances the clock tree on extracted parasitics and removes hold
-buffers on failing setup paths; on run 13's layout it brought the clock
-sinks from 539.8-734.1 ps to 683.0-721.5 ps and setup to -98.2 ps with hold
-met, before its rerouting, which was not run to the end (run cluster-16). A
-picture of run 17's routed cluster is in `doc/cluster_layout.png` (drawn by
+GDS with no router violation by the committed flow (run cluster-20, flow at
+commit fb7f5ea, from run 17's placement) and its full `signoff run` ends in
+SIGNOFF FAIL with 25 checks passed. DRC, LVS, routing, clocks (clock slew
+51.7 ps at TT, port registers within 24.9 ps of the mean arrival), IR drop
+(1.18%), crossings, equivalence, gate simulation, bench, coverage, mutants
+and power pass. `levels` failed there only because that run's build folder
+lacked the tile's own run; with it, `signoff run --only levels,power` passes
+and counts the tiles' power (87.8 mW). Setup at SS (-76.7 ps, 99 endpoints,
+74 of them from `fab_out_ready` into the output register), hold at FF
+(-0.7 ps on two scan inputs), 80 slew misses at SS, 281 unconstrained scan
+inputs and the record fail or stay open; each is in `signoff/pending`. Flat
+timing closes every hop between spine, bend and tiles but one, tile (2,0)
+into the crossing's acknowledge register (setup -4.7 ps at SS, the path that
+also misses in the cluster's own timing); the clk arrivals spread over
+100.8 ps at SS (0.8 ps over the 100 ps limit) and 62.7 ps at FF.
+
+Runs 18 and 20 come from two findings in run 17's clock tree. The tree
+builder's obstruction-aware mode merged the notch's corner keep-out with tile
+(2,0) and the SRAMs and moved 40 of the spine's clock buffers to that
+outline's edges, 45 to 85 um from their registers; built without it (run 18,
+commit fef4125), the bend's clock slew fell from 202 to 52 ps, global route
+took 8 min instead of 77, detailed routing ended clean after 9 passes in
+1 h 24 min, and sign-off kept only setup at SS (-45.0 ps), one output
+(-10.2 ps), 414 slew and one capacitance misses, with hold, clocks and IR
+drop passing and flat skew at 158.1 ps. Run 20 adds a balance of every
+compute sink to the latest one in the tree's own session, SRAM clock pins on
+register leaves only, and 20% slew and capacitance margins at global route:
+slew misses fell to 80 and flat skew to 100.8 ps, while setup at SS
+lost 32 ps on the port paths. A post-route ECO stage (`flow/cluster/eco.tcl`)
+balances the tree again on extracted parasitics and removes hold buffers from
+failing setup paths, but routes the whole design again (run cluster-16); a
+trial that kept the untouched wires would not have routed faster (run
+cluster-19). A
+picture of run 20's routed cluster is in `doc/cluster_layout.png` (drawn by
 `scripts/layout_picture.py --top-layer M7` from its GDS).
 
 | target | limit | measured | commit, run |
@@ -58,26 +72,29 @@ picture of run 17's routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
 | cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% | 3c7c861, `--only mutants,coverage` |
-| channels | at most 10 um | 6.05 to 9.67 um | 27f6a9f, cluster-17, `make check-layout-cluster` |
-| cluster SLVT share | at most 25% | 14.3% routed (6,102 of 42,799 cells) | 27f6a9f, cluster-17, `make check-layout-cluster` |
-| cluster setup at SS | 0 ps | -479.2 ps sign-off (178 endpoints, spine into row 3's bend); -19.2 ps after global route | 27f6a9f, cluster-17 (full sign-off) |
-| cluster hold at FF | 0 ps | -53.4 ps (89 endpoints, worst at the bend) | 27f6a9f, cluster-17 |
-| cluster global route | no overflow | none (10% derating) | 27f6a9f, cluster-17 |
-| every tile hop, flat, func mode | 0 ps | every hop but row 3's into the bend: spine > bend setup -479.2 ps at SS, hold -51.0 ps at FF; tile (3,0) > bend hold -18.4 ps at FF; next worst setup +45.0 ps (tile (2,0) > spine) | 27f6a9f, cluster-17, `FLAT_BUILD=build/flat_timing_c17 scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | SS: every hop closes; FF: every hop but row 3's into the bend (spine > bend hold -51.0 ps, tile (3,0) > bend hold -18.4 ps) | 27f6a9f, cluster-17, `scripts/flat_timing.sh SS shift` and `FF shift` from `make signoff` |
-| scan chains of the cluster | every chain shifts | 40 of 40 pass | 27f6a9f, cluster-17, `scripts/scan_shift.py --level cluster` from `make signoff` |
-| compute-domain skew, flat | 100 ps | 175.0 ps at SS (tiles' flops 626.1 to 705.0 ps, spine registers 596.7 to 763.2 ps), 156.9 ps at FF | 27f6a9f, cluster-17, `scripts/flat_timing.sh` |
-| cluster port-register skew | 44 ps (5%) | 79 ps at SS, 1 of 338 over (`u_bend.coef_out_data[14]`) | 27f6a9f, cluster-17 |
-| cluster clock slew at TT | 60 ps | 201.75 ps at the bend's registers, 321 of 6,650 clock pins over | 27f6a9f, cluster-17 |
-| cluster IR drop (static) | 2.0% | 2.77% (at a column of clock buffers above the notch) | 27f6a9f, cluster-17 |
-| cluster DRC, LVS | clean | clean | 27f6a9f, cluster-17 |
-| cluster routing layers | M7 | M2 to M7, no router violation (31 passes) | 27f6a9f, cluster-17 |
-| cluster cells | 24,000 estimated, 36,000 checked | 30,181 logic cells (size check passes) | 27f6a9f, cluster-17 |
+| channels | at most 10 um | 6.05 to 9.67 um | fb7f5ea, cluster-20, `make check-layout-cluster` |
+| cluster SLVT share | at most 25% | 14.8% routed (6,055 of 40,878 cells) | fb7f5ea, cluster-20, `make check-layout-cluster` |
+| cluster setup at SS | 0 ps | -76.7 ps sign-off (99 endpoints: 82 in the output block, 74 of them from `fab_out_ready`; worst from the compute reset's synchroniser into the crossing); -3.6 ps after global route. Run 18 (unbalanced tree): -45.0 ps, 59 endpoints | fb7f5ea, cluster-20 (full sign-off); fef4125, cluster-18 |
+| cluster output setup at SS | 0 ps | met (run 18: -10.2 ps on `fab_out_valid`) | fb7f5ea, cluster-20 |
+| cluster hold at FF | 0 ps | -0.7 ps (2 scan inputs, `g_port[0].u_port.coef_col[0]` and `u_output.g_atom[13].position_q[79]`, from the record bus); run 18: +2.5 ps | fb7f5ea, cluster-20; fef4125, cluster-18 |
+| cluster global route | no overflow | none (10% derating) | fb7f5ea, cluster-20 |
+| every tile hop, flat, func mode | 0 ps | SS: every hop but tile (2,0) > spine (setup -4.7 ps, `req_q_valid` into the crossing's acknowledge register); FF: every hop closes. Whole design: setup -80.3 ps at SS (257 endpoints, worst `fab_out_ready` into the output register), hold -0.7 ps at FF (the two scan inputs of the cluster's own hold miss). Run 18: every hop closes at SS and FF | fb7f5ea, cluster-20, `scripts/flat_timing.sh SS func` and `FF func` |
+| every tile hop, flat, shift mode | 0 ps | every hop closes at SS and FF; whole design: hold -0.7 ps at FF (the same two scan inputs) | fb7f5ea, cluster-20, `scripts/flat_timing.sh SS shift` and `FF shift` |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass | fb7f5ea, cluster-20, `scripts/scan_shift.py --level cluster` |
+| compute-domain skew, flat | 100 ps | 100.8 ps at SS (tiles' flops 639.4 to 711.6 ps, spine registers 610.8 to 663.6 ps), 62.7 ps at FF (run 18: 158.1 ps at SS, 106.4 ps at FF) | fb7f5ea, cluster-20, `scripts/flat_timing.sh`; fef4125, cluster-18 |
+| cluster port-register skew | 44 ps (5%) | 24.9 ps at SS, none over (run 17: 79 ps) | fb7f5ea, cluster-20 |
+| cluster clock slew at TT | 60 ps | 51.7 ps, none of 6,650 clock pins over (run 17: 201.75 ps at the bend) | fb7f5ea, cluster-20 |
+| cluster slew and capacitance | Liberty's limits | 80 slew misses at SS (worst 0.446 ns), none at TT and FF; capacitance met (run 18: 414 slew misses at SS, one capacitance) | fb7f5ea, cluster-20 |
+| cluster IR drop (static) | 2.0% | 1.18% VDD, 0.98% VSS (run 17: 2.77%) | fb7f5ea, cluster-20 |
+| cluster DRC, LVS | clean | clean | fb7f5ea, cluster-20 |
+| cluster routing layers | M7 | M2 to M7, no router violation (27 passes) | fb7f5ea, cluster-20 |
+| cluster cells | 24,000 estimated, 36,000 checked | 30,181 logic cells (size check passes) | fb7f5ea, cluster-20 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
 tile, the cluster figures from `signoff run signoff/cluster.toml` on run
-cluster-17 (frozen RTL, flow at commit 27f6a9f) or
-from the project's scripts and the flow's reports where the table says so.
+cluster-20 (frozen RTL, flow at commit fb7f5ea; run 18's where the table
+names it) or from the project's scripts and the flow's reports where the
+table says so.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 30,000 logic cells of spine) is well above the planned
@@ -97,54 +114,56 @@ size, which the specification states.
   layout checks (the routed tile passes every item). `make signoff` runs them
   after both levels' `signoff run`.
 - The cluster's floorplan, placement, spine scan chains, clock structure,
-  routing to M7 without a router violation and GDS, with DRC, LVS, routing
-  and the levels check passing in its full `signoff run` (run 17); on run 13
-  every tile hop closed in flat timing at SS and FF in both modes, and all
-  40 scan chains (1,200 to 1,203 flops through the tiles' rows, 291 to
-  1,076 in the spine) passed the scan shift simulation of its netlist.
+  routing to M7 without a router violation and GDS, with DRC, LVS, routing,
+  the levels, clocks (slew and port-register skew) and IR drop passing in
+  its full `signoff run` (run 20); every hop between spine, bend and tiles
+  closes in flat timing at SS and FF in both modes in run 18, and all but
+  one (tile (2,0) into the crossing, -4.7 ps at SS) in run 20.
+  The row 3 bend, which held run 17's worst misses, now has 533 ps of setup
+  and 39.5 ps of hold from the spine at SS (run 18).
 
 ### Open
-- The cluster's sign-off misses (run 17), each in `signoff/pending` with
-  its figure: setup at SS into row 3's bend (-479 ps, 178 endpoints), at TT
-  (-145 ps) and FF (-3.8 ps) on the embedding evaluator and on
-  `fab_out_valid` (-10.4 ps); hold at FF (-53 ps, worst at the bend); clock
-  slew at the bend (202 ps at TT); one port register 79 ps from the mean
-  arrival; 385 slew violations at SS; one pin over its capacitance; IR drop
-  2.77%; 281 scan inputs behind clock gates that are held off in every
-  mode; and the record row.
-- The spine's clock tree at the bend: the bend's 325 registers are clocked
-  by leaf buffers 40 to 73 um away, from a column of BUFx12 at x 17.9 um
-  (the first sites east of the west SRAMs) that is also the IR-drop hot
-  spot; why the tree builder put them there was not checked. Hold repair at
-  global route, on estimated parasitics, then put 14 hold buffers (1.24 ns)
-  on a spine-to-bend path whose clocks differ by 5 ps once extracted. The
-  next run needs leaf buffers at the bend (a tree of its own by script, as
-  the tiles have) and the ECO stage's hold-buffer bypass.
-- Flat skew: 175.0 ps against 100 ps at SS, 156.9 ps at FF (run 17; run 13
-  had 207.9 ps, with 141 fabric input registers behind a 210 um tree net).
-  The ECO stage pads the tree on extracted parasitics (run cluster-16,
-  planned spread 38.5 ps on run 13's layout), and has still to be run to
-  the end.
-- The ECO stage reroutes the whole design (the router rereads every guide),
-  so it costs as much as the first detailed routing, about 2 h 45 min.
-- Setup on `fab_out_ready` into the output register: -98.2 ps after the ECO's
-  repairs on run 13's layout, before its rerouting; the fabric takes 355 ps
-  of the 889 and the signal fans out to 128 enables.
+- The cluster's sign-off misses (run 20), each in `signoff/pending` with
+  its figure: setup at SS (-76.7 ps, 99 endpoints), hold at FF (-0.7 ps,
+  two scan inputs), 80 slew misses at SS, 281 scan inputs behind clock
+  gates that are held off in every mode, and the record row.
+- Setup at SS on the port paths: 74 endpoints from `fab_out_ready` into
+  the output register (worst -46.2 ps; -20.9 ps in run 18). The fabric takes
+  355 ps of the 889, the signal fans out to 128 enables, and the budget
+  counts from the mean clock arrival, which the balance raised from 558.1
+  to 600.3 ps at SS; with 5% of variation on each side, the worst path's
+  budget starts from 638 ps (the reference register, late) and its capture
+  register is at 550 ps (early). The other worst paths drive 25 to
+  33 fF from AND3 gates at 220 to 325 ps of slew: the extracted nets are
+  heavier than the global route's estimate even with 20% margins.
+- Flat skew: 100.8 ps at SS against 100 ps (tiles' flops 639.4 to 711.6 ps,
+  spine registers 610.8 to 663.6 ps), 62.7 ps at FF (run 20). The balance
+  works on estimated parasitics and planned 40.1 ps; run 18 without it had
+  158.1 ps and 106.4 ps. The tiles' flops alone spread over 72.2 ps at SS,
+  of which the tiles' own trees give up to 48 ps (their slow view's
+  insertion runs from 190.2 to 238.5 ps); spine and tiles then need to meet
+  within the remaining 50 ps on extracted parasitics, which the ECO's
+  balance would do.
+- The post-route ECO stage (`flow/cluster/eco.tcl`) balances the tree on
+  extracted parasitics, removes hold buffers from failing setup paths and
+  repairs slew, setup and hold, but routes the whole design again (about
+  1 h 25 min of detailed routing now), so it has not been run to the end
+  on a frozen-RTL layout. A trial that kept the untouched wires (run 19)
+  ran its incremental global route, but detailed routing started with
+  666,593 violations and would not have ended sooner.
 - Clock latency: the tiles' flops and the spine's registers meet at about
-  650 to 720 ps at SS, because the matched tree from the north-edge clock
-  port to twelve pins spread over 450 x 360 um takes 540 ps, and the 5%
-  variation on it costs the port paths about 70 ps.
-- `make signoff` ran from an empty build folder (run 17, `CLUSTER_ECO=0`):
-  the tile's build and its sign-off (PASS, 17 min) beside the cluster's
-  stages, which stopped twice on flow faults that this run found (the clock
-  balance, then one overflow after hold repair at 12% derating), each fixed
-  and the run started again. The cluster's global route takes 1 h 17 min,
-  71 min of it in hold repair, its detailed routing 2 h 25 min, and its
-  full sign-off 40 min. Its last start ran to the end in 4 h 57 min and
-  exited 1 on the cluster's sign-off and the four flat timing runs, with
-  every other own check passing (x-prop and its self-test, lookup, both
-  levels' scan shift, all layout checks and their bad inputs). The tile's
-  checks could run beside the cluster's build rather than after it.
+  650 to 780 ps at SS, because the matched tree from the north-edge clock
+  port to twelve pins spread over 450 x 360 um takes 540 ps.
+- `make signoff` last ran from an empty build folder on run 17 (4 h 57 min,
+  exit 1 on the cluster's sign-off and the four flat timing runs, every
+  other own check passing). Runs 18 and 20 were built with
+  `make cluster-final` from run 17's placement and checked with the same
+  commands as `make signoff` runs (`signoff run` in full, the flat timing
+  runs, the cluster's layout checks and scan shift simulation); run 20 ran
+  in a second working tree of the repository with run 18's stage stamps.
+  With the clock fixes the cluster's global route takes 7 to 12 min and its
+  detailed routing 1 h 25 min. The tile's checks could run beside the
+  cluster's build rather than after it.
 - The output block generates its own-position and F' registers for 16 atom
   slots, while three columns give 12 tiles: the 388 position registers of
   slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
@@ -186,7 +205,7 @@ levels, the lookup round trip check and its self-test, the mutants, the tile's
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit 27f6a9f (33 min, beside the cluster's global route). Other targets:
+commit c0591d8 (38 min, beside run 20's sign-off). Other targets:
 
 | target | what it does |
 |---|---|
