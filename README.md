@@ -205,7 +205,7 @@ levels, the lookup round trip check and its self-test, the mutants, the tile's
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit c0591d8 (38 min, beside run 20's sign-off). Other targets:
+commit b9c8d92 (28 min). Other targets:
 
 | target | what it does |
 |---|---|
