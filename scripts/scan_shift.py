@@ -634,7 +634,9 @@ def main():
         args.chains = args.chains or TILE_REPORTS / "4_scan_chains.txt"
     else:
         args.netlist = args.netlist or CLUSTER_RESULTS / "6_final.v"
-        args.chains = args.chains or CLUSTER_REPORTS / "4_scan_chains.txt"
+        # the chains as the post-route ECO leaves them (traced from its layout); a layout
+        # finished without the ECO (CLUSTER_ECO=0) takes --chains .../4_scan_chains.txt
+        args.chains = args.chains or CLUSTER_REPORTS / "5_4_scan_chains.txt"
 
     if args.self_test:
         if args.level != "tile":

@@ -87,7 +87,7 @@ $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/grt CLUSTER_FORCE
 
 $(CLUSTER_STAMPS)/eco: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
 	@printf 'CLUSTER_ECO=%s\nCLUSTER_ROUTE_PASSES=%s\n' '$(CLUSTER_ECO)' '$(CLUSTER_ROUTE_PASSES)' > $@.settings
-	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings flow/cluster/eco.tcl \
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $@.settings flow/cluster/eco.tcl flow/cluster/absent_slots.tcl \
 	    flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
 $(CLUSTER_STAMPS)/final: $(CLUSTER_STAMPS)/eco CLUSTER_FORCE

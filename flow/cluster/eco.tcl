@@ -23,8 +23,9 @@
 # so every wire goes and the design is routed globally and in detail as in
 # the flow's own stages.
 #
-# CLUSTER_ECO_DRY = clock or 1 stops after the balance or before routing and
-# writes nothing (trials).
+# CLUSTER_ECO_DRY = slots, clock or 1 stops after the slots' removal (with a
+# trial chain report), after the balance or before routing, and writes no
+# database (trials).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -40,6 +41,10 @@ source /opt/signoff/sdc.tcl
 # (Run cluster-16 used 5 ps.)
 if {![info exists ::env(CLUSTER_ECO_HOLD_MARGIN)]} {
   set ::env(CLUSTER_ECO_HOLD_MARGIN) 10
+}
+# Setup margin, in ps, for the same reason.
+if {![info exists ::env(CLUSTER_ECO_SETUP_MARGIN)]} {
+  set ::env(CLUSTER_ECO_SETUP_MARGIN) 10
 }
 
 set block [ord::get_db_block]
@@ -86,6 +91,16 @@ remove_fillers
 array set cell_before {}
 foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [cell_signature $inst]
+}
+
+# The output block's slots of absent columns, on a layout of the RTL before
+# they went (absent_slots.tcl); their tie cells are new and get legalised.
+source [file join [file dirname [info script]] absent_slots.tcl]
+::absent_slots::remove_absent_slots
+if {[info exists ::env(CLUSTER_ECO_DRY)] && $::env(CLUSTER_ECO_DRY) eq "slots"} {
+  ::absent_slots::scan_chain_report $::env(REPORTS_DIR)/5_4_scan_chains_trial.txt 32 39
+  utl::info FLW 976 "eco: trial, nothing written"
+  exit
 }
 extract_all
 report_slack extracted
@@ -348,7 +363,7 @@ report_slack unbuffered
 utl::info FLW 974 "eco: [slew_violations] slew violations before repair"
 repair_design -slew_margin 10 -cap_margin 10
 utl::info FLW 975 "eco: [slew_violations] slew violations after repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(CLUSTER_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN)
 report_slack repaired
 dry 1
@@ -397,6 +412,8 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# the spine's scan chains as the layout now has them, for the scan shift check
+::absent_slots::scan_chain_report $::env(REPORTS_DIR)/5_4_scan_chains.txt 32 39
 
 # figures of the routed ECO
 extract_all
