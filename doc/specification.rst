@@ -15,8 +15,15 @@ This document is the plan that the RTL, the reference model, the testbench and
 the flow follow. The ports and ring registers are tabulated in the interface
 document (Turku-FC interface).
 
-The RTL is frozen at commit 8e5c5dc. Any later change to ``rtl/`` is made as an
-ECO on the routed database, with its own sign-off configuration.
+The RTL is frozen at commit 8e5c5dc. One change followed the freeze: the
+output block generates its own-position and F' registers only for the atom
+slots of present columns (an atom's low two bits are its column), where it had
+generated all 16 slots; with three columns the slots 3, 7, 11 and 15 held 484
+registers without a function, and 281 scan inputs behind them were timed in no
+mode. The change was made on the routed database of the frozen RTL by the
+cluster's post-route ECO, which takes the same registers out of the layout, and
+sign-off's equivalence check reads a synthesis of the changed RTL. Any later
+change to ``rtl/`` is made the same way, as an ECO on the routed database.
 
 Names
 -----

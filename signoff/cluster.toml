@@ -6,9 +6,13 @@ patience = 4
 [vars]
 tile_views = "build/flow_tile/abstract"
 results = "build/flow_cluster/results/asap7/eam_cluster/base"
+# The synthesis that equivalence reads. A layout of an earlier RTL, carried to
+# the present one by the post-route ECO, is read against a synthesis of the
+# present RTL (-D synth_netlist=...).
+synth_netlist = "build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synth_netlist"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
