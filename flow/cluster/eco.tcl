@@ -319,6 +319,80 @@ spread planned
 report_slack planned
 dry clock
 
+# Useful skew where balance leaves a register short: a register whose D input
+# misses setup gets up to three delay cells on its clock pin, as many as its
+# miss asks and the slack of the paths that it launches allows, less a margin.
+# Port budgets count from the mean arrival, so the registers that capture
+# from fab_out_ready (128 enables behind one port) are the ones expected here.
+set skew_margin 20.0
+set skewed_registers 0
+set skewed_from_ports 0
+set skew_cells 0
+sta::worst_slack_cmd max
+set skew_groups [dict create]
+if {$cell_delay <= 0.0} {
+  utl::error FLW 815 "eco: no delay cell was measured, so useful skew has no step"
+}
+# Names first: a later slack query updates the timer and frees the path list.
+set misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  lappend misses [list [get_full_name [$path pin]] [get_full_name [get_property $path startpoint]]]
+}
+foreach miss_entry $misses {
+  lassign $miss_entry end_name start_name
+  set end_pin [get_pins $end_name]
+  if {[get_property $end_pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set cell [get_cells -of_objects $end_pin]
+  set register [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set launch ""
+  foreach output {QN Q} {
+    set pin [get_pins -quiet $register/$output]
+    if {$pin ne ""} {
+      set launch [get_property $pin slack_max]
+    }
+  }
+  if {$launch eq "" || $launch eq "INF"} {
+    set launch 1e6
+  }
+  set miss [expr {-[get_property $end_pin slack_max]}]
+  set room [expr {int(($launch - $skew_margin) / $cell_delay)}]
+  set count [expr {min(3, $room, int(ceil($miss / $cell_delay)))}]
+  if {$count < 1} {
+    continue
+  }
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend skew_groups [list $clock_net $count] [list $register $inst]
+  incr skewed_registers
+  if {[get_ports -quiet $start_name] ne ""} {
+    incr skewed_from_ports
+  }
+}
+dict for {key registers} $skew_groups {
+  lassign $key clock_net count
+  set x 0
+  set y 0
+  foreach entry $registers {
+    lassign [[lindex $entry 1] getLocation] rx ry
+    set x [expr {$x + double($rx) / $dbu / [llength $registers]}]
+    set y [expr {$y + double($ry) / $dbu / [llength $registers]}]
+  }
+  set pins [lmap entry $registers {set _ [lindex $entry 0]/CLK}]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    set name clk_eco_skew_[incr skew_cells]
+    insert_buffer -buffer_cell $::env(CLUSTER_CLOCK_DELAY_CELL) -net [get_nets $net] \
+      -load_pins [get_pins $pins] -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  }
+}
+utl::info FLW 814 "eco: useful skew on $skewed_registers registers ($skewed_from_ports capturing from a port), $skew_cells delay cells"
+report_slack skewed
+
 # Hold buffers that the unbalanced tree needed: on each path that misses
 # setup, a hold buffer in a chain (one load, an input net of few loads) goes
 # while the hold slack after it exceeds the margin and a buffer's delay at
@@ -366,6 +440,7 @@ utl::info FLW 975 "eco: [slew_violations] slew violations after repair"
 repair_timing -setup -setup_margin $::env(CLUSTER_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN)
 report_slack repaired
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 dry 1
 
 # Legalise new and resized cells, the rest locked meanwhile.
