@@ -15,15 +15,19 @@ This document is the plan that the RTL, the reference model, the testbench and
 the flow follow. The ports and ring registers are tabulated in the interface
 document (Turku-FC interface).
 
-The RTL is frozen at commit 8e5c5dc. One change followed the freeze: the
-output block generates its own-position and F' registers only for the atom
-slots of present columns (an atom's low two bits are its column), where it had
-generated all 16 slots; with three columns the slots 3, 7, 11 and 15 held 484
-registers without a function, and 281 scan inputs behind them were timed in no
-mode. The change was made on the routed database of the frozen RTL by the
-cluster's post-route ECO, which takes the same registers out of the layout, and
-sign-off's equivalence check reads a synthesis of the changed RTL. Any later
-change to ``rtl/`` is made the same way, as an ECO on the routed database.
+The RTL is frozen at commit 8e5c5dc and stays as it is in ``rtl/``, so that
+make rebuilds the frozen design's database. A change after the freeze is an
+ECO: a patch in ``eco/`` that make applies to a copy of the RTL, a script on
+the frozen design's routed database, and a sign-off configuration of its own
+(``signoff/cluster_eco.toml``: the same limits, a ``[frozen]`` table, the
+patched RTL, and equivalence against a synthesis of the patched copy). One
+such change stands: ``eco/absent_slots.patch`` generates the output block's
+own-position and F' registers only for the atom slots of present columns (an
+atom's low two bits are its column), where the frozen RTL generates all 16;
+with three columns the slots 3, 7, 11 and 15 hold 484 registers without a
+function, and 281 scan inputs behind them are timed in no mode. The
+cluster's post-route ECO takes the same registers out of the layout
+(``make cluster-eco-final``).
 
 Names
 -----

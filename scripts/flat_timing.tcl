@@ -76,7 +76,7 @@ proc some {names} {
 # Settings
 set corner [setting FLAT_CORNER SS]
 set mode [setting SIGNOFF_MODE func]
-set cluster_run [setting FLAT_CLUSTER_RUN $root/build/signoff/cluster-full]
+set cluster_run [setting FLAT_CLUSTER_RUN $root/build/signoff/cluster_eco-full]
 set tile_run [setting FLAT_TILE_RUN $root/build/signoff/tile-full]
 set cluster_netlist [setting FLAT_CLUSTER_NETLIST $cluster_run/layout/final.v]
 set cluster_spef [setting FLAT_CLUSTER_SPEF $cluster_run/parasitics/$corner.spef]

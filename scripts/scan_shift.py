@@ -22,8 +22,10 @@ BUILD = ROOT / "build" / "scan_shift"
 
 TILE_RESULTS = ROOT / "build/flow_tile/results/asap7/eam_tile/base"
 TILE_REPORTS = ROOT / "build/flow_tile/reports/asap7/eam_tile/base"
-CLUSTER_RESULTS = ROOT / "build/flow_cluster/results/asap7/eam_cluster/base"
-CLUSTER_REPORTS = ROOT / "build/flow_cluster/reports/asap7/eam_cluster/base"
+# the cluster as the RTL ECO leaves it (make cluster-eco-final); the frozen design's layout
+# takes --netlist and --chains
+CLUSTER_RESULTS = ROOT / "build/flow_cluster_eco/results/asap7/eam_cluster/base"
+CLUSTER_REPORTS = ROOT / "build/flow_cluster_eco/reports/asap7/eam_cluster/base"
 
 TILE_CHAINS = 8
 ROWS = 4
@@ -635,7 +637,7 @@ def main():
     else:
         args.netlist = args.netlist or CLUSTER_RESULTS / "6_final.v"
         # the chains as the post-route ECO leaves them (traced from its layout); a layout
-        # finished without the ECO (CLUSTER_ECO=0) takes --chains .../4_scan_chains.txt
+        # finished without it (CLUSTER_ECO=0) takes --chains .../4_scan_chains.txt
         args.chains = args.chains or CLUSTER_REPORTS / "5_4_scan_chains.txt"
 
     if args.self_test:

@@ -64,8 +64,9 @@ collect() {
 build tile make tile-final tile-abstract
 level tile &
 jobs_started+=($!)
-build cluster make cluster-final
-level cluster &
+# The cluster is the frozen design's routed layout carried through the RTL ECO (eco/).
+build cluster make cluster-route cluster-eco-final
+level cluster_eco &
 jobs_started+=($!)
 
 check xprop scripts/check_xprop.sh || failed=1
@@ -81,7 +82,7 @@ collect
 # Flat timing reads both levels' sign-off parasitics. Each run takes about 11 GB, so two at a time.
 for mode in func shift; do
     for corner in SS FF; do
-        check "flat-timing-$corner-$mode" env FLAT_TILE_RUN=$out/tile-full FLAT_CLUSTER_RUN=$out/cluster-full \
+        check "flat-timing-$corner-$mode" env FLAT_TILE_RUN=$out/tile-full FLAT_CLUSTER_RUN=$out/cluster_eco-full \
             scripts/flat_timing.sh "$corner" "$mode" &
         jobs_started+=($!)
     done

@@ -1,66 +1,13 @@
 # Force cluster: spine, six SRAMs and the tile array
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_common.toml"]
 design = "designs/cluster.json"
 patience = 4
 
 [vars]
 tile_views = "build/flow_tile/abstract"
 results = "build/flow_cluster/results/asap7/eam_cluster/base"
-# The synthesis that equivalence reads. A layout of an earlier RTL, carried to
-# the present one by the post-route ECO, is read against a synthesis of the
-# present RTL (-D synth_netlist=...).
-synth_netlist = "build/flow_cluster/results/asap7/eam_cluster/base/1_2_yosys.v"
 
 [files]
-synth = "$synth_netlist"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cluster.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cluster.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = "sim/fakeram_256x128.v"
-
-[[macro]]
-name = "eam_tile"
-lef = "$tile_views/eam_tile.lef"
-gds = "build/flow_tile/results/asap7/eam_tile/base/6_final.gds"
-lib = { slow = "$tile_views/eam_tile_slow.lib", typical = "$tile_views/eam_tile_typical.lib", fast = "$tile_views/eam_tile_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_crossing.transfer_acknowledge", "u_ring_node.transfer_request", "u_step.clamp_flag", "u_step.sat_flag"]
-reason = "toggle handshake of the transfer register, and the sticky CLAMP and SAT flags, each into a sync_2ff of the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.transfer_index", "u_ring_node.transfer_mask", "u_ring_node.transfer_data", "u_ring_node.transfer_config"]
-reason = "the ring node holds the transfer register from its request toggle until the acknowledge returns, and the compute side takes it only in the cycle after u_crossing.u_request_sync shows the toggle"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in their own domain and sync_2ff in the other"
-
-# Scan, clock and reset ports, and every port in shift mode: no easier than
-# the fabric's budget
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4

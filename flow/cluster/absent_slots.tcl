@@ -1,17 +1,16 @@
 # Atom slots of absent columns, taken out of a layout of the earlier RTL
 #
 # The output block keeps an own-position register (97 bits) and an F'
-# register (24 bits) for every atom slot that a tile of the array fills. The
-# RTL frozen at 8e5c5dc generated them for all 16 slots, so with three columns
-# the slots 3, 7, 11 and 15 held 484 registers without a function: synthesis
-# tied their own-position gates' enable off, and their outputs left 281 scan
-# inputs timed in no mode. The RTL now generates slots for present columns only
-# and reads 0 for the others. On a layout of the earlier RTL,
-# remove_absent_slots makes the same change: the slots' registers go, their
-# functional loads read a tie-high on QN (Q is 0), each scan chain closes over
-# them, and every cell left driving nothing goes (the slots' clock gates, the
-# trees under them and the enables' logic). On a layout of the present RTL it
-# finds no such register and changes nothing.
+# register (24 bits) for every atom slot. The frozen RTL generates them for
+# all 16 slots, so with three columns the slots 3, 7, 11 and 15 hold 484
+# registers without a function: synthesis ties their own-position gates'
+# enable off, and their outputs leave 281 scan inputs timed in no mode.
+# eco/absent_slots.patch generates slots for present columns only and reads 0
+# for the others. remove_absent_slots makes the same change on the frozen
+# RTL's layout: the slots' registers go, their functional loads read a
+# tie-high on QN (Q is 0), each scan chain closes over them, and every cell
+# left driving nothing goes (the slots' clock gates, the trees under them and
+# the enables' logic). On a layout without such registers it changes nothing.
 #
 # scan_chain_report traces the spine's chains through the layout, from each
 # scan_in port to its scan_out port, and writes them as the stitch step does.

@@ -132,6 +132,65 @@ $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_STAMPS)/final $(CLUSTER_RESULTS)/6_1_f
 	$(CLUSTER_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
 	$(CLUSTER_BACKEND) do-gds
 
+# RTL ECO
+# The frozen RTL stays in rtl/, so that the targets above rebuild the frozen design's database. Each
+# change after the freeze is a patch in eco/, applied to a copy (build/eco/rtl). The ECO copies the
+# frozen flow's work folder after detailed routing and runs the post-route ECO on it with
+# CLUSTER_RTL_ECO=1, which makes the patches' change in the layout (flow/cluster/absent_slots.tcl)
+# beside the clock balance and the repairs, and then the final stages. The copy's synthesis is
+# what sign-off's equivalence reads; signoff/cluster_eco.toml signs the ECO off.
+CLUSTER_ECO_ROOT := $(CLUSTER_ROOT)/build/eco
+CLUSTER_ECO_RTL := $(CLUSTER_ECO_ROOT)/rtl
+CLUSTER_ECO_PATCHES = $(sort $(wildcard $(CLUSTER_ROOT)/eco/*.patch))
+CLUSTER_ECO_WORK := $(CLUSTER_ROOT)/build/flow_cluster_eco
+CLUSTER_ECO_RESULTS := $(CLUSTER_ECO_WORK)/results/asap7/eam_cluster/base
+CLUSTER_ECO_STAMPS := $(CLUSTER_ECO_ROOT)/stamps
+CLUSTER_ECO_BACKEND = $(subst WORK_HOME=$(CLUSTER_WORK) ,WORK_HOME=$(CLUSTER_ECO_WORK) ,$(CLUSTER_BACKEND)) \
+                      CLUSTER_RTL_ECO=1
+
+.PHONY: cluster-eco-rtl cluster-eco-synth cluster-eco-final
+
+cluster-eco-rtl: $(CLUSTER_ECO_ROOT)/rtl.done
+cluster-eco-final: $(CLUSTER_ECO_RESULTS)/6_final.gds cluster-eco-synth
+
+$(CLUSTER_ECO_STAMPS)/rtl: CLUSTER_FORCE
+	@mkdir -p $(CLUSTER_ECO_STAMPS)
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $(sort $(wildcard $(CLUSTER_ROOT)/rtl/*.v)) \
+	    $(CLUSTER_ECO_PATCHES)
+
+$(CLUSTER_ECO_ROOT)/rtl.done: $(CLUSTER_ECO_STAMPS)/rtl
+	rm -rf $(CLUSTER_ECO_RTL)
+	cp -r $(CLUSTER_ROOT)/rtl $(CLUSTER_ECO_RTL)
+	for patch in $(CLUSTER_ECO_PATCHES); do patch -s -d $(CLUSTER_ECO_ROOT) -p1 < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched copy, in a work folder of its own
+cluster-eco-synth: $(CLUSTER_ECO_ROOT)/rtl.done
+	$(MAKE) --no-print-directory -C $(CLUSTER_ROOT) cluster-synth CLUSTER_WORK=$(CLUSTER_ECO_ROOT)/synth \
+	    CLUSTER_RTL=$(CLUSTER_ECO_RTL)
+
+$(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl CLUSTER_FORCE
+	@echo 'CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES)' > $@.settings
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl $@.settings \
+	    flow/cluster/eco.tcl flow/cluster/absent_slots.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
+
+$(CLUSTER_ECO_STAMPS)/final: $(CLUSTER_ECO_STAMPS)/eco CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
+	    flow/cluster/layer_rc.tcl flow/cluster/final_report.tcl flow/cluster/final_figures.tcl
+
+$(CLUSTER_ECO_RESULTS)/6_1_fill.odb: $(CLUSTER_ECO_STAMPS)/eco $(CLUSTER_RESULTS)/5_route.odb
+	rm -rf $(addprefix $(CLUSTER_ECO_WORK)/,results logs reports objects)
+	mkdir -p $(CLUSTER_ECO_WORK)
+	cp -a $(addprefix $(CLUSTER_WORK)/,results logs reports objects) $(CLUSTER_ECO_WORK)/
+	rm -f $(CLUSTER_ECO_RESULTS)/6_*
+	$(CLUSTER_ECO_BACKEND) DETAILED_ROUTE_END_ITERATION=$(CLUSTER_ROUTE_PASSES) \
+	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(CLUSTER_ECO_RESULTS)/6_final.gds: $(CLUSTER_ECO_STAMPS)/final $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
+	$(CLUSTER_ECO_BACKEND) do-6_final.sdc
+	$(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(CLUSTER_ECO_BACKEND) do-gds
+
 # layout picture for the documents
 cluster-picture: $(CLUSTER_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(CLUSTER_ROOT)/scripts/layout_picture.py --top-layer M7 $< $(CLUSTER_ROOT)/doc/cluster_layout.png

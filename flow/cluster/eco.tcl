@@ -93,10 +93,13 @@ foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [cell_signature $inst]
 }
 
-# The output block's slots of absent columns, on a layout of the RTL before
-# they went (absent_slots.tcl); their tie cells are new and get legalised.
+# The RTL ECO (CLUSTER_RTL_ECO=1, eco/absent_slots.patch): the output block's
+# slots of absent columns leave the frozen RTL's layout (absent_slots.tcl);
+# their tie cells are new and get legalised.
 source [file join [file dirname [info script]] absent_slots.tcl]
-::absent_slots::remove_absent_slots
+if {[info exists ::env(CLUSTER_RTL_ECO)] && $::env(CLUSTER_RTL_ECO)} {
+  ::absent_slots::remove_absent_slots
+}
 if {[info exists ::env(CLUSTER_ECO_DRY)] && $::env(CLUSTER_ECO_DRY) eq "slots"} {
   ::absent_slots::scan_chain_report $::env(REPORTS_DIR)/5_4_scan_chains_trial.txt 32 39
   utl::info FLW 976 "eco: trial, nothing written"

@@ -1,0 +1,23 @@
+RTL changes after the freeze
+============================
+
+The RTL is frozen at commit 8e5c5dc; ``rtl/`` keeps it, so that make rebuilds
+the frozen design's database. Each change after the freeze is a patch here,
+applied in name order to a copy (``make cluster-eco-rtl`` writes
+``build/eco/rtl``). The cluster's post-route ECO (``flow/cluster/eco.tcl`` with
+``CLUSTER_RTL_ECO=1``, ``make cluster-eco-final``) makes the same change on the
+frozen design's routed layout, and ``signoff/cluster_eco.toml`` signs the
+result off against the patched copy (``designs/cluster_eco.json`` names the
+patched files) and its synthesis (``make cluster-eco-synth``).
+
+============================  ==================================================
+patch                         change
+============================  ==================================================
+``absent_slots.patch``        The output block generates its own-position and
+                              F' registers only for the atom slots of present
+                              columns and reads 0 for the others. With three
+                              columns the frozen RTL's slots 3, 7, 11 and 15
+                              hold 484 registers without a function, and 281
+                              scan inputs behind them are timed in no mode. In
+                              the layout: ``flow/cluster/absent_slots.tcl``.
+============================  ==================================================
