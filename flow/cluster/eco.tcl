@@ -328,6 +328,39 @@ dry clock
 # Port budgets count from the mean arrival, so the registers that capture
 # from fab_out_ready (128 enables behind one port) are the ones expected here.
 set skew_margin 20.0
+# The flat skew limit binds useful skew too: a skewed register's clock stays
+# within CLUSTER_ECO_SKEW_BUDGET (ps) of the earliest compute register, a
+# tile's flops counted from its clk pin plus its slow view's early insertion.
+if {![info exists ::env(CLUSTER_ECO_SKEW_BUDGET)]} {
+  set ::env(CLUSTER_ECO_SKEW_BUDGET) 85
+}
+proc earliest_flat {inst} {
+  global early insertion
+  lassign [net_loads [node_output $inst]] children sinks
+  set low 1e9
+  foreach sink $sinks {
+    lassign $sink pin offset
+    set time [arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    if {$offset > 0} {
+      set offset $early
+    }
+    set low [expr {min($low, $time + $offset)}]
+  }
+  foreach child $children {
+    set low [expr {min($low, [earliest_flat $child])}]
+  }
+  return $low
+}
+sta::worst_slack_cmd max
+set flat_floor 1e9
+foreach root $roots {
+  set flat_floor [expr {min($flat_floor, [earliest_flat $root])}]
+}
+set skew_ceiling [expr {$flat_floor + $::env(CLUSTER_ECO_SKEW_BUDGET)}]
+utl::info FLW 816 [format "eco: earliest compute register at %.1f ps, useful skew up to %.1f ps" $flat_floor $skew_ceiling]
 set skewed_registers 0
 set skewed_from_ports 0
 set skew_cells 0
@@ -364,8 +397,13 @@ foreach miss_entry $misses {
     set launch 1e6
   }
   set miss [expr {-[get_property $end_pin slack_max]}]
-  set room [expr {int(($launch - $skew_margin) / $cell_delay)}]
-  set count [expr {min(3, $room, int(ceil($miss / $cell_delay)))}]
+  set room [expr {int(floor(($launch - $skew_margin) / $cell_delay))}]
+  set clock_arrival [arrival $register/CLK]
+  if {$clock_arrival eq ""} {
+    continue
+  }
+  set allowed [expr {int(floor(($skew_ceiling - $clock_arrival) / $cell_delay))}]
+  set count [expr {min(3, $room, $allowed, int(ceil($miss / $cell_delay)))}]
   if {$count < 1} {
     continue
   }
