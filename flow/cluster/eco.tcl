@@ -322,6 +322,54 @@ spread planned
 report_slack planned
 dry clock
 
+# An input port whose paths miss setup gets its input buffer at its pin:
+# placement pulls the buffer to its loads, and the port's outside driver
+# (BUFx4) then drives the long wire (fab_out_ready in run 21: 22.4 fF, 100 ps
+# of slew, 54 ps before its buffer). A buffer of the same cell goes in at the
+# pin and the old one comes out, so that the resizer estimates both nets.
+set moved_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+sta::worst_slack_cmd max
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set slack [get_property [get_pins [$buffer getName]/Y] slack_max]
+  if {$slack eq "INF" || $slack >= 0} {
+    continue
+  }
+  lappend port_buffers [list $bterm $buffer $slack]
+}
+foreach entry $port_buffers {
+  lassign $entry bterm buffer slack
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set old [$buffer getName]
+  set name eco_port_buffer_[incr moved_buffers]
+  insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_out
+  remove_buffers [get_cells $old]
+  utl::info FLW 817 [format "eco: %s (setup %.1f ps) gets its input buffer at its pin, in place of %s" \
+    [$bterm getName] $slack $old]
+}
+report_slack "port buffers"
+
 # Useful skew where balance leaves a register short: a register whose D input
 # misses setup gets up to three delay cells on its clock pin, as many as its
 # miss asks and the slack of the paths that it launches allows, less a margin.
@@ -360,7 +408,43 @@ foreach root $roots {
   set flat_floor [expr {min($flat_floor, [earliest_flat $root])}]
 }
 set skew_ceiling [expr {$flat_floor + $::env(CLUSTER_ECO_SKEW_BUDGET)}]
-utl::info FLW 816 [format "eco: earliest compute register at %.1f ps, useful skew up to %.1f ps" $flat_floor $skew_ceiling]
+# Sign-off holds every register on a port path within 5% of the period
+# (44.45 ps) of the mean register arrival, at each corner: such a register
+# stays CLUSTER_ECO_PORT_SKEW (ps) above the mean at most.
+if {![info exists ::env(CLUSTER_ECO_PORT_SKEW)]} {
+  set ::env(CLUSTER_ECO_PORT_SKEW) 34
+}
+proc register_arrivals {inst} {
+  lassign [net_loads [node_output $inst]] children sinks
+  set times {}
+  foreach sink $sinks {
+    lassign $sink pin offset
+    if {$offset == 0} {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  foreach child $children {
+    lappend times {*}[register_arrivals $child]
+  }
+  return $times
+}
+set register_times {}
+foreach root $roots {
+  lappend register_times {*}[register_arrivals $root]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set port_ceiling [expr {$mean_arrival + $::env(CLUSTER_ECO_PORT_SKEW)}]
+utl::info FLW 816 [format "eco: earliest compute register at %.1f ps, mean register arrival %.1f ps; useful skew up to %.1f ps, %.1f ps on port paths" \
+  $flat_floor $mean_arrival $skew_ceiling $port_ceiling]
+proc on_port_path {register} {
+  if {[llength [find_timing_paths -from [all_inputs] -to [get_pins $register/D] -path_delay max]] > 0} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from [get_pins $register/CLK] -to [all_outputs] -path_delay max]] > 0}]
+}
 set skewed_registers 0
 set skewed_from_ports 0
 set skew_cells 0
@@ -402,7 +486,11 @@ foreach miss_entry $misses {
   if {$clock_arrival eq ""} {
     continue
   }
-  set allowed [expr {int(floor(($skew_ceiling - $clock_arrival) / $cell_delay))}]
+  set ceiling $skew_ceiling
+  if {[on_port_path $register]} {
+    set ceiling [expr {min($ceiling, $port_ceiling)}]
+  }
+  set allowed [expr {int(floor(($ceiling - $clock_arrival) / $cell_delay))}]
   set count [expr {min(3, $room, $allowed, int(ceil($miss / $cell_delay)))}]
   if {$count < 1} {
     continue
@@ -432,7 +520,6 @@ dict for {key registers} $skew_groups {
   }
 }
 utl::info FLW 814 "eco: useful skew on $skewed_registers registers ($skewed_from_ports capturing from a port), $skew_cells delay cells"
-report_slack skewed
 
 # Hold buffers that the unbalanced tree needed: on each path that misses
 # setup, a hold buffer in a chain (one load, an input net of few loads) goes
