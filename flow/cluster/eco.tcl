@@ -23,12 +23,18 @@
 # so every wire goes and the design is routed globally and in detail as in
 # the flow's own stages.
 #
-# CLUSTER_ECO_DRY = slots, clock or 1 stops after the slots' removal (with a
-# trial chain report), after the balance or before routing, and writes no
-# database (trials).
+# CLUSTER_ECO_DRY = slots, clock, 1 or guides stops after the slots' removal
+# (with a trial chain report), after the balance, before routing or after the
+# global route, and writes no database (trials).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The routed layout to start from: the flow's (5_route) or, in a later round,
+# the last round's (CLUSTER_ECO_INPUT, a name in the results folder).
+set eco_input 5_route
+if {[info exists ::env(CLUSTER_ECO_INPUT)] && $::env(CLUSTER_ECO_INPUT) ne ""} {
+  set eco_input $::env(CLUSTER_ECO_INPUT)
+}
+load_design $eco_input.odb $eco_input.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_port.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
@@ -91,6 +97,39 @@ remove_fillers
 array set cell_before {}
 foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [cell_signature $inst]
+}
+
+# Each net's pins and guides as loaded. A net whose pins stay as they were is
+# routed again along its old guides, so that its wires, and the parasitics on
+# which the repairs below work, change little. (Run 22 routed every net along
+# a new global route: setup read -2.2 ps before routing and -60.8 ps after.)
+proc net_pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [cell_signature $inst]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set net_pins_before {}
+array set net_guides_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  if {[llength $guides] > 0} {
+    set net_pins_before([$net getName]) [net_pin_signature $net]
+    set net_guides_before([$net getName]) $guides
+  }
 }
 
 # The RTL ECO (CLUSTER_RTL_ECO=1, eco/absent_slots.patch): the output block's
@@ -353,6 +392,12 @@ foreach bterm [$block getBTerms] {
   if {$slack eq "INF" || $slack >= 0} {
     continue
   }
+  # a buffer already within 5 um of its pin stays
+  set box [$bterm getBBox]
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - ([$box xMin] + [$box xMax]) / 2) + abs($by - ([$box yMin] + [$box yMax]) / 2) < 5 * $dbu} {
+    continue
+  }
   lappend port_buffers [list $bterm $buffer $slack]
 }
 foreach entry $port_buffers {
@@ -605,6 +650,27 @@ if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] && $::env(MAX_REPAIR_ANTEN
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement
 }
+# old guides back on every net whose pins did not change
+set kept_guides 0
+set new_guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists net_pins_before($name)] || $net_pins_before($name) ne [net_pin_signature $net]} {
+    incr new_guides
+    continue
+  }
+  $net clearGuides
+  foreach guide $net_guides_before($name) {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+  incr kept_guides
+}
+utl::info FLW 818 "eco: $kept_guides nets keep their guides, $new_guides take the new global route's"
+dry guides
 # As many passes as the flow's detailed routing (CLUSTER_ROUTE_PASSES in cluster.mk).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -drc_report_iter_step 5 -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
