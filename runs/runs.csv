@@ -28,3 +28,5 @@ cluster-17,cluster,27f6a9f,final,-479.2,,-53.4,0,0,6151,frozen RTL from an empty
 cluster-18,cluster,fef4125,final,-45.0,-724.9,1.9,0,0,6009,spine's tree without obstruction-aware legalization (run 17's placement): routes clean in 9 passes (1 h 24 min); full sign-off FAIL (slack; ir and clocks only on stale pending rows; open electrical constrained record); hold clock slew port skew IR pass; 414 slew misses at SS
 cluster-19,cluster,fef4125,eco,-75.2,-1277,10.0,,,,ECO with incremental routing on cluster-17 layout (copy of the stage outside the repository): incremental global route ran; detailed routing of the kept wires started with 666593 violations at 20% of its first pass; stopped
 cluster-20,cluster,fb7f5ea,final,-76.7,-1478,-0.7,0,0,6027,clock balance to the latest sink in the tree's session; SRAM clock pins on register leaves; 20% slew and capacitance margins at global route; routes clean in 27 passes (1 h 25 min); full sign-off FAIL (slack electrical; levels only for lack of the tile run in its build folder); slew misses 414 to 80; flat skew 100.8 ps at SS and 62.7 ps at FF; all 40 scan chains pass
+cluster-21,cluster,ae42642,eco,-6.2,-10,10.0,0,,,RTL ECO on run 20 layout (484 registers of absent slots removed; scan chains closed over them) with balance on extracted parasitics and useful skew; figures after the repairs before routing; 80 slew misses to 0; stopped in detailed routing (third pass; 2799 violations) since the uncapped skew would have put the flat skew near 140 ps
+cluster-22,cluster,c8609ed,final,-60.8,-714,-5.5,0,0,5940,RTL ECO through make cluster-eco-final on run 20 layout: slots removed; balance on extracted parasitics; useful skew capped by the flat and port skew limits; fab_out_ready input buffer at its pin; -2.2 ps setup before routing and -60.8 ps after (every net on a new global route); routes clean in 8 passes (1 h 8 min); full sign-off of cluster_eco FAIL (slack electrical) 28 passed; constrained frozen equiv DRC LVS IR pass; 41 slew misses; 40 scan chains shift

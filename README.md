@@ -20,47 +20,49 @@ Not signed off. The tile is signed off: its full `signoff run` says SIGNOFF
 PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
 rebuilt from an empty build folder by `make signoff` (run tile-10, commit
 e7eb5ec) it passes again with every record figure equal.
-The RTL is frozen at commit 8e5c5dc. The frozen RTL's cluster is routed to
-GDS with no router violation by the committed flow (run cluster-20, flow at
-commit fb7f5ea, from run 17's placement) and its full `signoff run` ends in
-SIGNOFF FAIL with 25 checks passed. DRC, LVS, routing, clocks (clock slew
-51.7 ps at TT, port registers within 24.9 ps of the mean arrival), IR drop
-(1.18%), crossings, equivalence, gate simulation, bench, coverage, mutants
-and power pass. `levels` failed there only because that run's build folder
-lacked the tile's own run; with it, `signoff run --only levels,power` passes
-and counts the tiles' power (87.8 mW). Setup at SS (-76.7 ps, 99 endpoints,
-74 of them from `fab_out_ready` into the output register), hold at FF
-(-0.7 ps on two scan inputs), 80 slew misses at SS, 281 unconstrained scan
-inputs and the record fail or stay open; each is in `signoff/pending`. Flat
-timing closes every hop between spine, bend and tiles but one, tile (2,0)
-into the crossing's acknowledge register (setup -4.7 ps at SS, the path that
-also misses in the cluster's own timing); the clk arrivals spread over
-100.8 ps at SS (0.8 ps over the 100 ps limit) and 62.7 ps at FF.
 
-Runs 18 and 20 come from two findings in run 17's clock tree. The tree
-builder's obstruction-aware mode merged the notch's corner keep-out with tile
-(2,0) and the SRAMs and moved 40 of the spine's clock buffers to that
-outline's edges, 45 to 85 um from their registers; built without it (run 18,
-commit fef4125), the bend's clock slew fell from 202 to 52 ps, global route
-took 8 min instead of 77, detailed routing ended clean after 9 passes in
-1 h 24 min, and sign-off kept only setup at SS (-45.0 ps), one output
-(-10.2 ps), 414 slew and one capacitance misses, with hold, clocks and IR
-drop passing and flat skew at 158.1 ps. Run 20 adds a balance of every
-compute sink to the latest one in the tree's own session, SRAM clock pins on
-register leaves only, and 20% slew and capacitance margins at global route:
-slew misses fell to 80 and flat skew to 100.8 ps, while setup at SS
-lost 32 ps on the port paths. A post-route ECO stage (`flow/cluster/eco.tcl`)
-balances the tree again on extracted parasitics and removes hold buffers from
-failing setup paths, but routes the whole design again (run cluster-16); a
-trial that kept the untouched wires would not have routed faster (run
-cluster-19). A
-picture of run 20's routed cluster is in `doc/cluster_layout.png` (drawn by
+The RTL is frozen at commit 8e5c5dc, and `rtl/` keeps it. One change followed
+the freeze as an ECO: `eco/absent_slots.patch` generates the output block's
+position and F' registers only for the atom slots of present columns (with
+three columns, slots 3, 7, 11 and 15 held 484 registers without a function,
+behind which 281 scan inputs were timed in no mode). `make cluster-eco-final`
+applies the patch to a copy of the RTL, synthesises it, and runs the
+post-route ECO (`flow/cluster/eco.tcl` with `flow/cluster/absent_slots.tcl`)
+on the frozen design's routed layout: it takes the same registers out and
+closes each scan chain over them, balances the clock tree on extracted
+parasitics, adds useful skew within the flat and port skew limits, moves
+`fab_out_ready`'s input buffer to its pin, repairs slew, setup and hold, and
+routes again. `signoff/cluster_eco.toml` signs the result off against the
+patched RTL, with a `[frozen]` table (ports, pins, pin order and outline
+unchanged from the frozen design's routed layout).
+
+Run cluster-22 (commit c8609ed, from run 20's routed layout of the frozen
+RTL) ends its full `signoff run signoff/cluster_eco.toml` in SIGNOFF FAIL with
+28 checks passed: lock, design, bench, coverage, mutants, gate simulation,
+size, structure, equivalence, RTL comparison, crossings, frozen, placement,
+macros, grid, routing, parasitics, corners, clocks (port registers within 27.4 ps of the
+mean, clock slew 49.5 ps), SDC, constrained (the 281 unconstrained scan inputs
+are gone), exceptions, power (87.3 mW), IR drop (1.18%), DRC, LVS, levels and
+goals. It fails setup at SS (-60.8 ps, 44 endpoints), hold at FF (-5.5 ps,
+two scan inputs) and 41 slew pins at SS; its record row is left unwritten
+while other checks fail. All 40 scan chains shift on its netlist. The ECO
+read -2.2 ps of setup with hold met and no slew miss before routing: it then
+routed every net along a new global route, and nets that the repairs had
+not touched came out longer. Commit 86d7199 routes every net whose pins did
+not change along its old guides; that ECO (run cluster-23) was in detailed
+routing when this was written.
+
+The frozen design's own layout (run cluster-20, flow at commit fb7f5ea)
+misses setup at SS by 76.7 ps, hold at FF by 0.7 ps and has 80 slew misses
+and the 281 unconstrained scan inputs; `signoff/pending` keeps its rows
+under `cluster:` and the ECO's under `cluster_eco:`. A picture of run 20's
+routed cluster is in `doc/cluster_layout.png` (drawn by
 `scripts/layout_picture.py --top-layer M7` from its GDS).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | step cycles (`bench_step_cycles`) | at most 2,150 | 2,137 | 8e5c5dc, `signoff run --only bench`; tile-09 |
-| lookup round trip, farthest tile | at most 12 cycles | 9 (tile (3,2); 7 in row 0) | 8e5c5dc and 27f6a9f (from `make signoff`), `tb/check_lookup.py` |
+| lookup round trip, farthest tile | at most 12 cycles | 9 (tile (3,2); 7 in row 0), also with the ECO's patch applied | 8e5c5dc and 27f6a9f (from `make signoff`), d5529f0 (the patched RTL), `tb/check_lookup.py` |
 | tile setup at SS, 889 ps, 27 ps uncertainty, 5% OCV | 0 ps | +0.9 ps | bcdd2ad, tile-09 (full sign-off) |
 | tile hold at FF, 8 ps uncertainty | 0 ps | +8.6 ps | bcdd2ad, tile-09 |
 | tile utilization | 58% | floorplan at 58.0%, 62.5% routed | bcdd2ad, tile-09 and `make check-layout-tile` |
@@ -71,105 +73,85 @@ picture of run 20's routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile routing layers | M6 | M2 to M6 | bcdd2ad, tile-09 |
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
-| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% | 3c7c861, `--only mutants,coverage` |
+| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL) |
 | channels | at most 10 um | 6.05 to 9.67 um | fb7f5ea, cluster-20, `make check-layout-cluster` |
 | cluster SLVT share | at most 25% | 14.8% routed (6,055 of 40,878 cells) | fb7f5ea, cluster-20, `make check-layout-cluster` |
-| cluster setup at SS | 0 ps | -76.7 ps sign-off (99 endpoints: 82 in the output block, 74 of them from `fab_out_ready`; worst from the compute reset's synchroniser into the crossing); -3.6 ps after global route. Run 18 (unbalanced tree): -45.0 ps, 59 endpoints | fb7f5ea, cluster-20 (full sign-off); fef4125, cluster-18 |
-| cluster output setup at SS | 0 ps | met (run 18: -10.2 ps on `fab_out_valid`) | fb7f5ea, cluster-20 |
-| cluster hold at FF | 0 ps | -0.7 ps (2 scan inputs, `g_port[0].u_port.coef_col[0]` and `u_output.g_atom[13].position_q[79]`, from the record bus); run 18: +2.5 ps | fb7f5ea, cluster-20; fef4125, cluster-18 |
-| cluster global route | no overflow | none (10% derating) | fb7f5ea, cluster-20 |
-| every tile hop, flat, func mode | 0 ps | SS: every hop but tile (2,0) > spine (setup -4.7 ps, `req_q_valid` into the crossing's acknowledge register); FF: every hop closes. Whole design: setup -80.3 ps at SS (257 endpoints, worst `fab_out_ready` into the output register), hold -0.7 ps at FF (the two scan inputs of the cluster's own hold miss). Run 18: every hop closes at SS and FF | fb7f5ea, cluster-20, `scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | every hop closes at SS and FF; whole design: hold -0.7 ps at FF (the same two scan inputs) | fb7f5ea, cluster-20, `scripts/flat_timing.sh SS shift` and `FF shift` |
-| scan chains of the cluster | every chain shifts | 40 of 40 pass | fb7f5ea, cluster-20, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 100.8 ps at SS (tiles' flops 639.4 to 711.6 ps, spine registers 610.8 to 663.6 ps), 62.7 ps at FF (run 18: 158.1 ps at SS, 106.4 ps at FF) | fb7f5ea, cluster-20, `scripts/flat_timing.sh`; fef4125, cluster-18 |
-| cluster port-register skew | 44 ps (5%) | 24.9 ps at SS, none over (run 17: 79 ps) | fb7f5ea, cluster-20 |
-| cluster clock slew at TT | 60 ps | 51.7 ps, none of 6,650 clock pins over (run 17: 201.75 ps at the bend) | fb7f5ea, cluster-20 |
-| cluster slew and capacitance | Liberty's limits | 80 slew misses at SS (worst 0.446 ns), none at TT and FF; capacitance met (run 18: 414 slew misses at SS, one capacitance) | fb7f5ea, cluster-20 |
-| cluster IR drop (static) | 2.0% | 1.18% VDD, 0.98% VSS (run 17: 2.77%) | fb7f5ea, cluster-20 |
-| cluster DRC, LVS | clean | clean | fb7f5ea, cluster-20 |
-| cluster routing layers | M7 | M2 to M7, no router violation (27 passes) | fb7f5ea, cluster-20 |
-| cluster cells | 24,000 estimated, 36,000 checked | 30,181 logic cells (size check passes) | fb7f5ea, cluster-20 |
+| cluster setup at SS | 0 ps | -60.8 ps (44 endpoints: 30 from `fab_out_ready` into the output block, worst -36.3 ps; 12 in the embedding evaluator, worst -60.8 ps; 2 from `scan_in` ports); -2.2 ps before the ECO's routing. Frozen design, run 20: -76.7 ps, 99 endpoints | c8609ed, cluster-22 (full sign-off); fb7f5ea, cluster-20 |
+| cluster output setup at SS | 0 ps | met | c8609ed, cluster-22 |
+| cluster hold at FF | 0 ps | -5.5 ps (2 scan inputs of the output block, behind `u_ring_reset_to_compute.first_q`); frozen design, run 20: -0.7 ps | c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster global route | no overflow | none (10% derating), and none in the ECO's global route | fb7f5ea, cluster-20; c8609ed, cluster-22 |
+| every tile hop, flat, func mode | 0 ps | SS: every hop closes (worst tile (2,0) > spine, setup +18.7 ps; bend > spine hold +30.3 ps); whole design: setup -61.8 ps (145 endpoints, worst `scan_in[28]` into tile (3,0)'s chain), hold +10.3 ps. FF not run on run 22; run 20 at FF: every hop closes, design hold -0.7 ps | c8609ed, cluster-22, `scripts/flat_timing.sh SS func`; fb7f5ea, cluster-20 (`FF func`) |
+| every tile hop, flat, shift mode | 0 ps | not run on run 22; run 20: every hop closes at SS and FF, design hold -0.7 ps at FF | fb7f5ea, cluster-20, `scripts/flat_timing.sh SS shift` and `FF shift` |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass (chains 32 to 34 shortened by the ECO to 880, 821 and 1,040 flops) | c8609ed, cluster-22, `scripts/scan_shift.py --level cluster` |
+| compute-domain skew, flat | 100 ps | 88.1 ps at SS (late arrivals: tiles' flops 660.3 to 733.8 ps, spine registers 645.8 to 699.6 ps; 72.2 ps early); run 20: 100.8 ps at SS, 62.7 ps at FF | c8609ed, cluster-22, `scripts/flat_timing.sh SS func`; fb7f5ea, cluster-20 |
+| cluster port-register skew | 44 ps (5%) | 27.4 ps at SS (`u_output.fab_out_data[67]`), none of 339 over | c8609ed, cluster-22 |
+| cluster clock slew at TT | 60 ps | 49.5 ps, none of 6,554 clock pins over | c8609ed, cluster-22 |
+| cluster slew and capacitance | Liberty's limits | 41 slew misses at SS (worst 0.438 ns), none at TT and FF; capacitance met (frozen design, run 20: 80 slew misses) | c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster power, workload at TT | reported | 87.3 mW (78.0 mW of it in the tiles' and SRAMs' views) | c8609ed, cluster-22 |
+| cluster IR drop (static) | 2.0% | 1.18% VDD, 0.93% VSS | c8609ed, cluster-22 |
+| cluster DRC, LVS | clean | clean | c8609ed, cluster-22 |
+| cluster routing layers | M7 | M2 to M7, no router violation (ECO's routing clean after 8 passes) | c8609ed, cluster-22 |
+| cluster cells | 24,000 estimated, 36,000 checked | 28,979 logic cells (size check passes; 484 registers of absent slots removed) | c8609ed, cluster-22 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
-tile, the cluster figures from `signoff run signoff/cluster.toml` on run
-cluster-20 (frozen RTL, flow at commit fb7f5ea; run 18's where the table
-names it) or from the project's scripts and the flow's reports where the
-table says so.
+tile, the cluster figures from `signoff run signoff/cluster_eco.toml` on run
+cluster-22 (the ECO at commit c8609ed on run 20's layout) or from
+`signoff run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at
+commit fb7f5ea) where the table names it, or from the project's scripts and
+the flow's reports where the table says so. Flat timing, the layout checks
+are run 20's where the table names it: run 22's work folder was replaced by
+run 23's before the layout checks ran on it, and its flat timing ran at SS
+in func mode only, from its sign-off folder.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
-(twelve tiles and about 30,000 logic cells of spine) is well above the planned
+(twelve tiles and about 29,000 logic cells of spine) is well above the planned
 size, which the specification states.
 
 ### Closed
 - Specification, interface and design review table (`doc/`); RTL frozen at
-  8e5c5dc.
+  8e5c5dc; one RTL change after it, as an ECO with its own sign-off
+  configuration (`eco/`, `signoff/cluster_eco.toml`).
 - Bit-exact reference model with its own tests, and the generated cases.
 - The whole RTL, a self-checking testbench of twelve runs on both levels,
-  mutants and coverage above their bars, and coverage in CI.
+  mutants and coverage above their bars on the frozen and the patched RTL,
+  and coverage in CI.
 - The tile: placed, clock tree, routed to GDS with eight scan chains, and its
   full `signoff run` at SIGNOFF PASS with its record row.
 - The project's own checks, each seen to fail on bad inputs: the four-state
   reset check, the lookup round trip, the scan shift simulation (all eight
-  tile chains pass on the routed tile), flat timing with flat skew, and the
-  layout checks (the routed tile passes every item). `make signoff` runs them
-  after both levels' `signoff run`.
-- The cluster's floorplan, placement, spine scan chains, clock structure,
-  routing to M7 without a router violation and GDS, with DRC, LVS, routing,
-  the levels, clocks (slew and port-register skew) and IR drop passing in
-  its full `signoff run` (run 20); every hop between spine, bend and tiles
-  closes in flat timing at SS and FF in both modes in run 18, and all but
-  one (tile (2,0) into the crossing, -4.7 ps at SS) in run 20.
-  The row 3 bend, which held run 17's worst misses, now has 533 ps of setup
-  and 39.5 ps of hold from the spine at SS (run 18).
+  tile chains and all 40 cluster chains pass), flat timing with flat skew,
+  and the layout checks. `make signoff` runs them after both levels'
+  `signoff run`. The ECO's scan chain trace stops on an open scan input
+  (FLW-0811, run 21's record).
+- The cluster after the RTL ECO (run 22): GDS with DRC, LVS, routing,
+  clocks, IR drop, equivalence, gate simulation, frozen, constrained and the
+  levels passing in its full `signoff run`.
 
 ### Open
-- The cluster's sign-off misses (run 20), each in `signoff/pending` with
-  its figure: setup at SS (-76.7 ps, 99 endpoints), hold at FF (-0.7 ps,
-  two scan inputs), 80 slew misses at SS, 281 scan inputs behind clock
-  gates that are held off in every mode, and the record row.
-- Setup at SS on the port paths: 74 endpoints from `fab_out_ready` into
-  the output register (worst -46.2 ps; -20.9 ps in run 18). The fabric takes
-  355 ps of the 889, the signal fans out to 128 enables, and the budget
-  counts from the mean clock arrival, which the balance raised from 558.1
-  to 600.3 ps at SS; with 5% of variation on each side, the worst path's
-  budget starts from 638 ps (the reference register, late) and its capture
-  register is at 550 ps (early). The other worst paths drive 25 to
-  33 fF from AND3 gates at 220 to 325 ps of slew: the extracted nets are
-  heavier than the global route's estimate even with 20% margins.
-- Flat skew: 100.8 ps at SS against 100 ps (tiles' flops 639.4 to 711.6 ps,
-  spine registers 610.8 to 663.6 ps), 62.7 ps at FF (run 20). The balance
-  works on estimated parasitics and planned 40.1 ps; run 18 without it had
-  158.1 ps and 106.4 ps. The tiles' flops alone spread over 72.2 ps at SS,
-  of which the tiles' own trees give up to 48 ps (their slow view's
-  insertion runs from 190.2 to 238.5 ps); spine and tiles then need to meet
-  within the remaining 50 ps on extracted parasitics, which the ECO's
-  balance would do.
-- The post-route ECO stage (`flow/cluster/eco.tcl`) balances the tree on
-  extracted parasitics, removes hold buffers from failing setup paths and
-  repairs slew, setup and hold, but routes the whole design again (about
-  1 h 25 min of detailed routing now), so it has not been run to the end
-  on a frozen-RTL layout. A trial that kept the untouched wires (run 19)
-  ran its incremental global route, but detailed routing started with
-  666,593 violations and would not have ended sooner.
-- Clock latency: the tiles' flops and the spine's registers meet at about
-  650 to 780 ps at SS, because the matched tree from the north-edge clock
-  port to twelve pins spread over 450 x 360 um takes 540 ps.
-- `make signoff` last ran from an empty build folder on run 17 (4 h 57 min,
-  exit 1 on the cluster's sign-off and the four flat timing runs, every
-  other own check passing). Runs 18 and 20 were built with
-  `make cluster-final` from run 17's placement and checked with the same
-  commands as `make signoff` runs (`signoff run` in full, the flat timing
-  runs, the cluster's layout checks and scan shift simulation); run 20 ran
-  in a second working tree of the repository with run 18's stage stamps.
-  With the clock fixes the cluster's global route takes 7 to 12 min and its
-  detailed routing 1 h 25 min. The tile's checks could run beside the
-  cluster's build rather than after it.
-- The output block generates its own-position and F' registers for 16 atom
-  slots, while three columns give 12 tiles: the 388 position registers of
-  slots 3, 7, 11 and 15 sit behind clock gates whose enable synthesis ties
-  off, serve no function, and leave 286 scan inputs timed in no mode.
-  Generating slots only for present tiles is an RTL change after the freeze.
-- Cluster size: 30,181 logic cells of spine against 24,000 estimated, and
+- The cluster's sign-off misses (run 22), each in `signoff/pending` with
+  its figure: setup at SS (-60.8 ps, 44 endpoints), hold at FF (-5.5 ps,
+  two scan inputs), 41 slew pins at SS, and the record row.
+- Setup at SS from `fab_out_ready` into the output register: the fabric
+  takes 355 ps of the 889, the input delay counts from the mean register
+  arrival at the late derate (about 665 ps at SS) while the capturing
+  register sits at the early derate (about 592 ps), so about 400 ps remain
+  for the port, the enable's fan-out to 128 registers and the data mux; the
+  ECO's best before routing was -2.2 ps, and run 22 routed -36.3 ps. Useful
+  skew cannot help here, since these registers drive output ports and
+  sign-off holds port registers within 44.45 ps of the mean. A clock gate
+  on the output register, enabled by the load, would take the 128-way
+  fan-out off the path; that is an RTL change (an ECO patch).
+- The post-route ECO routes the whole design again (about 1 h 10 min of
+  detailed routing). A trial that kept the untouched nets' wires (run 19)
+  started detailed routing with 666,593 violations; a trial on the tile that
+  kept them under the global router's incremental mode stopped with
+  RSZ-0074. The ECO now keeps the untouched nets' guides instead (run 23).
+- `make signoff` last ran from an empty build folder on run 17. Runs 18 and
+  20 were built with `make cluster-final` from run 17's placement, run 22
+  with `make cluster-eco-final` from run 20's routed layout, each checked
+  with the commands that `make signoff` runs.
+- Cluster size: 28,979 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
 ### Verification notes
@@ -201,11 +183,11 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, the testbench and coverage on both
-levels, the lookup round trip check and its self-test, the mutants, the tile's
+levels and on the RTL ECO's patched copy, the lookup round trip check and its self-test, the mutants, the tile's
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit b9c8d92 (28 min). Other targets:
+commit ba273b0 (30 min). Other targets:
 
 | target | what it does |
 |---|---|
@@ -213,7 +195,8 @@ commit b9c8d92 (28 min). Other targets:
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
-| `make tile-final`, `make cluster-final` | one level through routing and GDS (the cluster with its post-route ECO, `make cluster-eco`; `CLUSTER_ECO=0` takes the stock fill step instead) |
+| `make tile-final`, `make cluster-final` | one level through routing and GDS, the frozen RTL (the cluster with its post-route ECO, `make cluster-eco`; `CLUSTER_ECO=0` takes the stock fill step instead) |
+| `make cluster-eco-final` | the RTL ECO: `eco/*.patch` applied to a copy of the RTL (`make cluster-eco-rtl`) and synthesised (`make cluster-eco-synth`), and the post-route ECO with the patches' layout change on the frozen design's routed layout, through GDS (`build/flow_cluster_eco`); `signoff/cluster_eco.toml` signs it off |
 | `make check-layout-tile`, `make check-layout-cluster`, `make check-layout-bad` | the layout checks and their bad inputs |
 | `make early` | `signoff run --early` on both levels |
 
@@ -226,14 +209,15 @@ cache folder.
 Tools the project needs, all on the machine image: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts in `/opt/orfs/flow` with the ASAP7 platform, Yosys,
-OpenROAD, Verilator, Icarus Verilog, and Python 3 with pytest (which `.ci/run`
-installs if it is missing).
+OpenROAD, Verilator, Icarus Verilog, GNU patch, and Python 3 with pytest
+(`.ci/run` installs pytest and patch if they are missing).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog RTL, one module per file |
+| `rtl/` | the Verilog RTL, one module per file, as frozen |
+| `eco/` | RTL changes after the freeze, as patches, and what each one does |
 | `sim/` | the project's simulation model of the SRAM macro |
 | `tb/` | the cluster's self-checking testbench |
 | `model/` | the bit-exact reference model, its tests and the case generator |
@@ -241,7 +225,7 @@ installs if it is missing).
 | `constraints/` | the SDC of each level, both modes |
 | `flow/` | ORFS configuration and own Tcl hooks, by level |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations (`tile`, `cluster` for the frozen RTL, `cluster_eco` for the RTL ECO, with their shared part in `cluster_common.toml`), locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
