@@ -49,13 +49,17 @@ while other checks fail. All 40 scan chains shift on its netlist. The ECO
 read -2.2 ps of setup with hold met and no slew miss before routing: it then
 routed every net along a new global route, and nets that the repairs had
 not touched came out longer. Commit 86d7199 routes every net whose pins did
-not change along its old guides; that ECO (run cluster-23) was in detailed
-routing when this was written.
+not change along its old guides (run cluster-23): hold at FF came to -0.4 ps
+on one scan input and the slew misses to 8, but setup at SS to -57.3 ps on
+127 endpoints, 116 of them from the ports `fab_out_ready` and `fab_in_valid`,
+and detailed routing stalled at two M2 spacing violations at the notch's
+edge (`signoff run --only parasitics,slack,electrical,clocks,constrained`;
+its full run was still going when this was written).
 
 The frozen design's own layout (run cluster-20, flow at commit fb7f5ea)
 misses setup at SS by 76.7 ps, hold at FF by 0.7 ps and has 80 slew misses
 and the 281 unconstrained scan inputs; `signoff/pending` keeps its rows
-under `cluster:` and the ECO's under `cluster_eco:`. A picture of run 20's
+under `cluster:` and the ECO's under `cluster_eco:`. A picture of run 23's
 routed cluster is in `doc/cluster_layout.png` (drawn by
 `scripts/layout_picture.py --top-layer M7` from its GDS).
 
@@ -74,8 +78,8 @@ routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
 | cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL) |
-| channels | at most 10 um | 6.05 to 9.67 um | fb7f5ea, cluster-20, `make check-layout-cluster` |
-| cluster SLVT share | at most 25% | 14.8% routed (6,055 of 40,878 cells) | fb7f5ea, cluster-20, `make check-layout-cluster` |
+| channels | at most 10 um | 6.05 to 9.67 um | 86d7199, cluster-23, `make check-layout-cluster` |
+| cluster SLVT share | at most 25% | 13.9% routed (5,833 of 42,070 cells) | 86d7199, cluster-23, `make check-layout-cluster` |
 | cluster setup at SS | 0 ps | -60.8 ps (44 endpoints: 30 from `fab_out_ready` into the output block, worst -36.3 ps; 12 in the embedding evaluator, worst -60.8 ps; 2 from `scan_in` ports); -2.2 ps before the ECO's routing. Frozen design, run 20: -76.7 ps, 99 endpoints | c8609ed, cluster-22 (full sign-off); fb7f5ea, cluster-20 |
 | cluster output setup at SS | 0 ps | met | c8609ed, cluster-22 |
 | cluster hold at FF | 0 ps | -5.5 ps (2 scan inputs of the output block, behind `u_ring_reset_to_compute.first_q`); frozen design, run 20: -0.7 ps | c8609ed, cluster-22; fb7f5ea, cluster-20 |
@@ -100,9 +104,9 @@ cluster-22 (the ECO at commit c8609ed on run 20's layout) or from
 `signoff run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at
 commit fb7f5ea) where the table names it, or from the project's scripts and
 the flow's reports where the table says so. Flat timing, the layout checks
-are run 20's where the table names it: run 22's work folder was replaced by
-run 23's before the layout checks ran on it, and its flat timing ran at SS
-in func mode only, from its sign-off folder.
+are run 20's where the table names it; the layout checks are run 23's (run
+22's work folder was replaced by run 23's before they ran on it), and run
+22's flat timing ran at SS in func mode only, from its sign-off folder.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 29,000 logic cells of spine) is well above the planned
@@ -132,12 +136,15 @@ size, which the specification states.
 - The cluster's sign-off misses (run 22), each in `signoff/pending` with
   its figure: setup at SS (-60.8 ps, 44 endpoints), hold at FF (-5.5 ps,
   two scan inputs), 41 slew pins at SS, and the record row.
-- Setup at SS from `fab_out_ready` into the output register: the fabric
+- Setup at SS on the fabric's input ports (run 23: 106 endpoints from
+  `fab_out_ready`, worst -57.3 ps, and 10 from `fab_in_valid`). From
+  `fab_out_ready` into the output register: the fabric
   takes 355 ps of the 889, the input delay counts from the mean register
   arrival at the late derate (about 665 ps at SS) while the capturing
   register sits at the early derate (about 592 ps), so about 400 ps remain
   for the port, the enable's fan-out to 128 registers and the data mux; the
-  ECO's best before routing was -2.2 ps, and run 22 routed -36.3 ps. Useful
+  ECO's best before routing was -2.2 ps; run 22 routed -36.3 ps and run 23,
+  with the port's buffer at its pin and the long wire after it, -57.3 ps. Useful
   skew cannot help here, since these registers drive output ports and
   sign-off holds port registers within 44.45 ps of the mean. A clock gate
   on the output register, enabled by the load, would take the 128-way
@@ -146,7 +153,9 @@ size, which the specification states.
   detailed routing). A trial that kept the untouched nets' wires (run 19)
   started detailed routing with 666,593 violations; a trial on the tile that
   kept them under the global router's incremental mode stopped with
-  RSZ-0074. The ECO now keeps the untouched nets' guides instead (run 23).
+  RSZ-0074. The ECO now keeps the untouched nets' guides instead (run 23),
+  which brought hold and slew close but not setup, and its detailed routing
+  stalled at two M2 spacing violations at the notch's edge (net `_09666_`).
 - `make signoff` last ran from an empty build folder on run 17. Runs 18 and
   20 were built with `make cluster-final` from run 17's placement, run 22
   with `make cluster-eco-final` from run 20's routed layout, each checked
