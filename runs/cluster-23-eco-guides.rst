@@ -51,9 +51,15 @@ Sign-off
 - Slew at SS: 8 pins over 0.32 ns (worst 0.364 ns; run 22: 41).
 - Clocks and constrained pass.
 
-The cluster's layout checks pass (channels 6.05 to 9.67 um, SLVT 13.9%,
-notch clear, every signal wire on M1 to M7). The full run, the scan shift
-simulation and flat timing were still running when this was written.
+The full run with ``--record``: SIGNOFF FAIL, 27 passed (DRC, LVS, IR drop
+1.20%, clocks, constrained, frozen, equivalence among them); failed routing
+(one M2 spacing violation, net ``_09666_`` at the notch's edge) and record
+(the pending row for the record has nothing failing under it once
+``--record`` writes the figures; the row written to ``runs/signoff.csv`` was
+taken out again); open slack and electrical as above. The scan shift
+simulation passes all 40 chains. The cluster's layout checks pass (channels
+6.05 to 9.67 um, SLVT 13.9%, notch clear, every signal wire on M1 to M7).
+Flat timing was not run on run 23.
 
 What it decided
 ---------------

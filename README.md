@@ -53,8 +53,9 @@ not change along its old guides (run cluster-23): hold at FF came to -0.4 ps
 on one scan input and the slew misses to 8, but setup at SS to -57.3 ps on
 127 endpoints, 116 of them from the ports `fab_out_ready` and `fab_in_valid`,
 and detailed routing stalled at two M2 spacing violations at the notch's
-edge (`signoff run --only parasitics,slack,electrical,clocks,constrained`;
-its full run was still going when this was written).
+edge; its full `signoff run` fails routing (one M2 spacing violation) and
+slack and electrical as above, with 27 checks passing (DRC, LVS and IR drop
+among them), and all 40 scan chains shift.
 
 The frozen design's own layout (run cluster-20, flow at commit fb7f5ea)
 misses setup at SS by 76.7 ps, hold at FF by 0.7 ps and has 80 slew misses
