@@ -15,13 +15,13 @@
     "rtl/spine_crossing.v",
     "rtl/spine_drain.v",
     "rtl/spine_embedding.v",
-    "rtl/spine_fabric_in.v",
+    "build/eco/rtl/spine_fabric_in.v",
     "build/eco/rtl/spine_output.v",
     "rtl/spine_record_bus.v",
     "rtl/spine_ring_node.v",
     "rtl/spine_step.v",
     "rtl/spine_table_port.v",
-    "rtl/eam_cluster.v"
+    "build/eco/rtl/eam_cluster.v"
   ],
   "inc": [],
   "clocks": [

@@ -20,4 +20,13 @@ patch                         change
                               hold 484 registers without a function, and 281
                               scan inputs behind them are timed in no mode. In
                               the layout: ``flow/cluster/absent_slots.tcl``.
+``port_gates.patch``          The output register (``fab_out_data``) and the
+                              fabric input register (``word_q``) are clocked
+                              through a clock gate, enabled by ``out_free``
+                              and ``fab_in_valid``. The frozen RTL loads them
+                              by an enable that synthesis folds into a mux
+                              at each of the 128 D inputs, so the late port
+                              (``fab_out_ready``, ``fab_in_valid``) fans out
+                              to 128 muxes. In the layout:
+                              ``flow/cluster/port_gates.tcl``.
 ============================  ==================================================

@@ -20,4 +20,4 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO removes the registers of the output block's absent slots, balances the clock tree, repairs timing and routes every net again, so only the block's ports, pins and outline stay as they were"
+reason = "the ECO removes the registers of the output block's absent slots, puts the fabric port registers behind clock gates, balances the clock tree, repairs timing and routes every net again, so only the block's ports, pins and outline stay as they were"

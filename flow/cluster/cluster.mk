@@ -172,7 +172,7 @@ cluster-eco-synth: $(CLUSTER_ECO_ROOT)/rtl.done
 $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl CLUSTER_FORCE
 	@echo 'CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES)' > $@.settings
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl $@.settings \
-	    flow/cluster/eco.tcl flow/cluster/absent_slots.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
+	    flow/cluster/eco.tcl flow/cluster/absent_slots.tcl flow/cluster/port_gates.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
 $(CLUSTER_ECO_STAMPS)/final: $(CLUSTER_ECO_STAMPS)/eco CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \

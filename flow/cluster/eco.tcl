@@ -23,9 +23,10 @@
 # so every wire goes and the design is routed globally and in detail as in
 # the flow's own stages.
 #
-# CLUSTER_ECO_DRY = slots, clock, 1 or guides stops after the slots' removal
-# (with a trial chain report), after the balance, before routing or after the
-# global route, and writes no database (trials).
+# CLUSTER_ECO_DRY = slots, extracted, clock, 1 or guides stops after the
+# slots' removal (with a trial chain report), after the RTL ECO's first
+# extraction, after the balance, before routing or after the global route,
+# and writes no database (trials).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed layout to start from: the flow's (5_route) or, in a later round,
@@ -132,12 +133,15 @@ foreach net [$block getNets] {
   }
 }
 
-# The RTL ECO (CLUSTER_RTL_ECO=1, eco/absent_slots.patch): the output block's
-# slots of absent columns leave the frozen RTL's layout (absent_slots.tcl);
-# their tie cells are new and get legalised.
+# The RTL ECO (CLUSTER_RTL_ECO=1, the patches in eco/): the output block's
+# slots of absent columns leave the frozen RTL's layout (absent_slots.tcl),
+# and the fabric port registers go behind clock gates (port_gates.tcl). Tie
+# cells, clock gates and the port logic's new cells get legalised.
 source [file join [file dirname [info script]] absent_slots.tcl]
+source [file join [file dirname [info script]] port_gates.tcl]
 if {[info exists ::env(CLUSTER_RTL_ECO)] && $::env(CLUSTER_RTL_ECO)} {
   ::absent_slots::remove_absent_slots
+  ::port_gates::gate_port_registers
 }
 if {[info exists ::env(CLUSTER_ECO_DRY)] && $::env(CLUSTER_ECO_DRY) eq "slots"} {
   ::absent_slots::scan_chain_report $::env(REPORTS_DIR)/5_4_scan_chains_trial.txt 32 39
@@ -146,6 +150,14 @@ if {[info exists ::env(CLUSTER_ECO_DRY)] && $::env(CLUSTER_ECO_DRY) eq "slots"} 
 }
 extract_all
 report_slack extracted
+dry extracted
+# The port logic comes from Yosys unbuffered (one net of the output word's
+# logic has 124 loads), so it is buffered before the balance and the useful
+# skew read any slack.
+if {[info exists ::env(CLUSTER_RTL_ECO)] && $::env(CLUSTER_RTL_ECO)} {
+  repair_design -slew_margin 10 -cap_margin 10
+  report_slack "port logic buffered"
+}
 
 # clock sinks of the compute domain
 set view [open $::env(TILE_SLOW_LIB)]
@@ -484,11 +496,23 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$register_times] / [llength $register
 set port_ceiling [expr {$mean_arrival + $::env(CLUSTER_ECO_PORT_SKEW)}]
 utl::info FLW 816 [format "eco: earliest compute register at %.1f ps, mean register arrival %.1f ps; useful skew up to %.1f ps, %.1f ps on port paths" \
   $flat_floor $mean_arrival $skew_ceiling $port_ceiling]
-proc on_port_path {register} {
-  if {[llength [find_timing_paths -from [all_inputs] -to [get_pins $register/D] -path_delay max]] > 0} {
-    return 1
+# Registers on port paths, from one search each way: a search for every
+# register took over 15 minutes once the port logic was new.
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [$path pin]]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
   }
-  return [expr {[llength [find_timing_paths -from [get_pins $register/CLK] -to [all_outputs] -path_delay max]] > 0}]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+proc on_port_path {register} {
+  return [dict exists $::port_registers $register]
 }
 set skewed_registers 0
 set skewed_from_ports 0
@@ -505,8 +529,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
 }
 foreach miss_entry $misses {
   lassign $miss_entry end_name start_name
-  set end_pin [get_pins $end_name]
-  if {[get_property $end_pin lib_pin_name] ne "D"} {
+  set end_pin [get_pins -quiet $end_name]
+  if {$end_pin eq "" || [get_property $end_pin lib_pin_name] ne "D"} {
     continue
   }
   set cell [get_cells -of_objects $end_pin]
