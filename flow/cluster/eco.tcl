@@ -49,9 +49,11 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::env(CLUSTER_ECO_HOLD_MARGIN)]} {
   set ::env(CLUSTER_ECO_HOLD_MARGIN) 10
 }
-# Setup margin, in ps, for the same reason.
+# Setup margin, in ps, for the same reason. Run 23 read -2.2 ps before
+# routing and lost up to 26 ps more on paths that the ECO had not touched
+# (the embedding evaluator's second step), so the margin is 20 ps.
 if {![info exists ::env(CLUSTER_ECO_SETUP_MARGIN)]} {
-  set ::env(CLUSTER_ECO_SETUP_MARGIN) 10
+  set ::env(CLUSTER_ECO_SETUP_MARGIN) 20
 }
 
 set block [ord::get_db_block]
