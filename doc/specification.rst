@@ -20,14 +20,23 @@ make rebuilds the frozen design's database. A change after the freeze is an
 ECO: a patch in ``eco/`` that make applies to a copy of the RTL, a script on
 the frozen design's routed database, and a sign-off configuration of its own
 (``signoff/cluster_eco.toml``: the same limits, a ``[frozen]`` table, the
-patched RTL, and equivalence against a synthesis of the patched copy). One
-such change stands: ``eco/absent_slots.patch`` generates the output block's
-own-position and F' registers only for the atom slots of present columns (an
-atom's low two bits are its column), where the frozen RTL generates all 16;
-with three columns the slots 3, 7, 11 and 15 hold 484 registers without a
-function, and 281 scan inputs behind them are timed in no mode. The
-cluster's post-route ECO takes the same registers out of the layout
+patched RTL, and equivalence against a synthesis of the patched copy). Two
+such changes stand, and the cluster's post-route ECO makes both in the layout
 (``make cluster-eco-final``).
+
+``eco/absent_slots.patch`` generates the output block's own-position and F'
+registers only for the atom slots of present columns (an atom's low two bits
+are its column), where the frozen RTL generates all 16. With three columns the
+slots 3, 7, 11 and 15 hold 484 registers without a function, and 281 scan
+inputs behind them are timed in no mode.
+
+``eco/port_gates.patch`` clocks the output register ``fab_out_data`` and the
+fabric input register ``word_q`` through clock gates, enabled by ``out_free``
+and ``fab_in_valid``, and leaves the rest of each load condition in the D
+logic (``fprime_ready || force_ready`` and ``fab_in_ready``). The frozen RTL's
+load enables reach a mux at each of the 128 D inputs, so the two late fabric
+inputs drove 128 loads each through a buffer tree, and they were the slowest
+input paths of the routed cluster (run cluster-23). The ports see no change.
 
 Names
 -----

@@ -1,4 +1,3 @@
-Only in b: ports.diff
 diff --git a/rtl/eam_cluster.v b/rtl/eam_cluster.v
 --- a/rtl/eam_cluster.v
 +++ b/rtl/eam_cluster.v
@@ -27,8 +26,8 @@ diff --git a/rtl/spine_fabric_in.v b/rtl/spine_fabric_in.v
  
 -    always @(posedge clk) begin
 -        if (take)
-+    // fab_in_valid reaches only the input register's clock gate, so that it
-+    // drives one gate instead of 128 load muxes.
++    // Of the input register's logic, fab_in_valid reaches only the clock gate,
++    // so that it drives one gate instead of 128 load muxes.
 +    wire word_clk;
 +
 +    clock_gate u_gate_word (
@@ -51,8 +50,8 @@ diff --git a/rtl/spine_output.v b/rtl/spine_output.v
  
      // The next word is chosen without fab_out_ready, which arrives late from
 -    // the fabric and only enables the load.
-+    // the fabric. It reaches only the register's clock gate, through out_free,
-+    // so that it drives one gate instead of 128 load muxes.
++    // the fabric. Of this register's logic it reaches only the clock gate,
++    // through out_free, so that it drives one gate instead of 128 load muxes.
      wire [127:0] next_record = fprime_ready ? fprime_record : force_record;
 -    wire out_load = out_free && (fprime_ready || force_ready);
 +    wire data_clk;
