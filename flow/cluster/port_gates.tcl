@@ -159,6 +159,48 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         utl::error FLW 820 "port gates: no logic between [$port_net getName] and the $tag register"
     }
 
+    # Each register's anchor: the mean place of the old cells that only its
+    # own D input depends on, which the placer spread where the layout had
+    # room, or else the register's own place. (Cells shared by many bits,
+    # such as the enable's buffer tree, would pull every anchor to one spot.)
+    set in_cone [dict create]
+    foreach inst $cone {
+        dict set in_cone $inst 1
+    }
+    set own_cells [dict create]
+    set bits_of [dict create]
+    foreach register $registers {
+        set seen [dict create]
+        set queue [list [[$register findITerm D] getNet]]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue current]
+            set inst [driver $current]
+            if {$inst eq "NULL" || ![dict exists $in_cone $inst] || [dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            dict incr bits_of $inst
+            lappend queue {*}[inputs $inst]
+        }
+        dict set own_cells $register [dict keys $seen]
+    }
+    set old_places [dict create]
+    foreach register $registers {
+        lassign [location $register] rx ry
+        set places {}
+        foreach inst [dict get $own_cells $register] {
+            if {[dict get $bits_of $inst] == 1} {
+                lassign [location $inst] x y
+                lappend places [list [expr {abs($x - $rx) + abs($y - $ry)}] $x $y]
+            }
+        }
+        set places [lmap entry [lsort -integer -index 0 $places] {lrange $entry 1 2}]
+        if {[llength $places] == 0} {
+            set places [list [list $rx $ry]]
+        }
+        dict set old_places $register $places
+    }
+
     # the cone as a netlist of library cells, every net renamed
     set names [dict create]
     set net_of [dict create]
@@ -307,44 +349,85 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         $pin connect $net
     }
 
-    # Places: each new cell at the mean of the cells it connects to, old
-    # cells where they are, new ones where the last round put them.
-    set place [dict create]
+    # Places. The new cells that feed one register take the places of the
+    # old cells that fed only that register, nearest first from the D input
+    # back; the few shared ones go to the mean place of the registers that
+    # they feed. (Placed at the mean of the cells that each connects to,
+    # 295 of the output word's 358 cells fell into a 20 x 60 um area beside
+    # the table SRAMs' read data, and detailed routing of run 24 stalled
+    # there at about 8,000 violations.)
+    set loads_of [dict create]
+    set drivers_of [dict create]
     foreach inst $new_cells {
-        dict set place $inst [location [lindex $registers 0]]
+        set fed {}
+        foreach net [outputs $inst] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend fed [$iterm getInst]
+                }
+            }
+        }
+        dict set loads_of $inst $fed
+        dict set drivers_of $inst [lmap net [inputs $inst] {driver $net}]
     }
-    for {set round 0} {$round < 8} {incr round} {
-        foreach inst $new_cells {
-            set sum_x 0.0
-            set sum_y 0.0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst} {
-                        continue
-                    }
-                    if {[dict exists $place $neighbour]} {
-                        lassign [dict get $place $neighbour] x y
-                    } else {
-                        lassign [location $neighbour] x y
-                    }
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
+    set is_register [dict create]
+    foreach register $registers {
+        dict set is_register $register 1
+    }
+    set fed_by [dict create]
+    foreach inst $new_cells {
+        set fed_registers [dict create]
+        set seen [dict create]
+        set queue [list $inst]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue current]
+            if {[dict exists $seen $current]} {
+                continue
+            }
+            dict set seen $current 1
+            foreach load [dict get $loads_of $current] {
+                if {[dict exists $is_register $load]} {
+                    dict set fed_registers $load 1
+                } elseif {[dict exists $loads_of $load]} {
+                    lappend queue $load
                 }
             }
-            if {$count > 0} {
-                dict set place $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        }
+        if {[dict size $fed_registers] == 0} {
+            utl::error FLW 835 "port gates: [$inst getName] of the mapped $tag logic feeds no register"
+        }
+        dict set fed_by $inst [dict keys $fed_registers]
+    }
+    set placed [dict create]
+    foreach register $registers {
+        set places [dict get $old_places $register]
+        set rank 0
+        set queue [list [driver [[$register findITerm D] getNet]]]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue current]
+            if {$current eq "NULL" || [dict exists $placed $current] || ![dict exists $fed_by $current]
+                || [llength [dict get $fed_by $current]] != 1} {
+                continue
             }
+            lassign [lindex $places [expr {min($rank, [llength $places] - 1)}]] x y
+            incr rank
+            $current setLocation [expr {int($x)}] [expr {int($y)}]
+            dict set placed $current 1
+            lappend queue {*}[dict get $drivers_of $current]
         }
     }
     foreach inst $new_cells {
-        $inst setLocation {*}[dict get $place $inst]
+        if {![dict exists $placed $inst]} {
+            set sum_x 0.0
+            set sum_y 0.0
+            set fed [dict get $fed_by $inst]
+            foreach register $fed {
+                lassign [location $register] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            $inst setLocation [expr {int($sum_x / [llength $fed])}] [expr {int($sum_y / [llength $fed])}]
+        }
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 828 "port gates: $tag logic of [llength $cone] cells from [$port_net getName] synthesised again as [llength $new_cells] cells"

@@ -1,0 +1,74 @@
+Cluster run 24: clock gates on the fabric port registers
+========================================================
+
+Run 24 is ``make cluster-eco-final`` at commit 09b1f88, from run 20's routed
+layout of the frozen RTL, with a second RTL change after the freeze
+(``eco/port_gates.patch``, made in the layout by
+``flow/cluster/port_gates.tcl``) and the ECO's setup margin raised from 10 to
+20 ps. The patch's comments were reworded at commit 76adfdd while the run
+routed; its synthesis, which equivalence reads, ran after that.
+
+Why
+---
+
+Run 23 missed setup at SS by 57.3 ps on 127 endpoints, 116 of them from
+``fab_out_ready`` and ``fab_in_valid``. Both ports arrive 355 ps into the
+cycle, and each reached a load mux at every D input of a 128-bit register
+through a buffer tree across the spine. The repairs read -2.2 ps before
+routing, but the long tree's wires came out slower once routed.
+
+The change
+----------
+
+``eco/port_gates.patch`` clocks ``fab_out_data`` through a clock gate enabled
+by ``out_free`` and ``word_q`` through one enabled by ``fab_in_valid``; the
+rest of each load condition (``fprime_ready || force_ready``,
+``fab_in_ready``) stays in the D logic. ``port_gates.tcl`` does the same on
+the layout. It writes the logic between each port and the register's D
+inputs as a netlist, has Yosys synthesise it again with the port held at 1,
+and puts the result back in place of it. Each clock net of the register gets
+an ICG beside its driver, fed from the driver's input, and the gates take the
+enable through a buffer of their own::
+
+    [INFO FLW-0828] port gates: word logic of 442 cells from fab_in_valid synthesised again as 133 cells
+    [INFO FLW-0829] port gates: word register (128 bits) behind 21 clock gates
+    [INFO FLW-0828] port gates: data logic of 374 cells from fab_out_ready synthesised again as 358 cells
+    [INFO FLW-0829] port gates: data register (127 bits) behind 24 clock gates
+    [INFO FLW-0834] port gates: 783 cells that drove nothing removed
+
+Synthesis keeps one register for bits 125 and 126 of ``fab_out_data``, which
+are equal in both record kinds, so the output register has 127 bits.
+
+Trials
+------
+
+Each trial ran the ECO to the end of the repairs and wrote nothing
+(``CLUSTER_ECO_DRY``). The first read -446.9 ps after extraction: Yosys
+leaves its netlist unbuffered, and one select net of the output word drove
+124 loads. The ECO now runs ``repair_design`` right after the change
+(-100.6 ps). The useful skew step then took over 15 minutes, since it
+searched the port paths once for each failing register, and stopped on an
+output port among the failing endpoints; it now searches once each way and
+skips ports. The next trial repaired to -70.7 ps on one endpoint: hold repair
+had put a buffer between ``fab_in_valid`` and its input buffer to meet the
+ICGs' enable hold, which slowed the port's path to ``u_fabric_in.ready_q``.
+With the enable buffer the last trial repaired to +9.1 ps setup and
++10.0 ps hold.
+
+========================  ===========  ===========  ==========
+ECO before routing        run 23       trial        run 24
+========================  ===========  ===========  ==========
+setup margin              10 ps        10 ps        20 ps
+setup after repairs       -2.2 ps      +9.1 ps      +8.2 ps
+TNS after repairs         -3 ps        0            0
+hold after repairs        +10.0 ps     +10.0 ps     +10.0 ps
+========================  ===========  ===========  ==========
+
+Run 24's ECO log::
+
+    [INFO FLW-0970] eco extracted: setup -446.9 ps (TNS -45866), hold -30.9 ps
+    [INFO FLW-0970] eco port logic buffered: setup -100.6 ps (TNS -6021), hold -30.9 ps
+    [INFO FLW-0971] eco planned: 5981 clock sinks of clk, 611.0 to 664.8 ps, median 634.6 ps
+    [INFO FLW-0814] eco: useful skew on 55 registers (0 capturing from a port), 14 delay cells
+    [INFO FLW-0970] eco repaired: setup 8.2 ps (TNS 0), hold 10.0 ps
+    [INFO FLW-0818] eco: 39179 nets keep their guides, 7842 take the new global route's
