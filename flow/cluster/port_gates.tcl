@@ -159,48 +159,6 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         utl::error FLW 820 "port gates: no logic between [$port_net getName] and the $tag register"
     }
 
-    # Each register's anchor: the mean place of the old cells that only its
-    # own D input depends on, which the placer spread where the layout had
-    # room, or else the register's own place. (Cells shared by many bits,
-    # such as the enable's buffer tree, would pull every anchor to one spot.)
-    set in_cone [dict create]
-    foreach inst $cone {
-        dict set in_cone $inst 1
-    }
-    set own_cells [dict create]
-    set bits_of [dict create]
-    foreach register $registers {
-        set seen [dict create]
-        set queue [list [[$register findITerm D] getNet]]
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue current]
-            set inst [driver $current]
-            if {$inst eq "NULL" || ![dict exists $in_cone $inst] || [dict exists $seen $inst]} {
-                continue
-            }
-            dict set seen $inst 1
-            dict incr bits_of $inst
-            lappend queue {*}[inputs $inst]
-        }
-        dict set own_cells $register [dict keys $seen]
-    }
-    set old_places [dict create]
-    foreach register $registers {
-        lassign [location $register] rx ry
-        set places {}
-        foreach inst [dict get $own_cells $register] {
-            if {[dict get $bits_of $inst] == 1} {
-                lassign [location $inst] x y
-                lappend places [list [expr {abs($x - $rx) + abs($y - $ry)}] $x $y]
-            }
-        }
-        set places [lmap entry [lsort -integer -index 0 $places] {lrange $entry 1 2}]
-        if {[llength $places] == 0} {
-            set places [list [list $rx $ry]]
-        }
-        dict set old_places $register $places
-    }
-
     # the cone as a netlist of library cells, every net renamed
     set names [dict create]
     set net_of [dict create]
@@ -349,13 +307,14 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         $pin connect $net
     }
 
-    # Places. The new cells that feed one register take the places of the
-    # old cells that fed only that register, nearest first from the D input
-    # back; the few shared ones go to the mean place of the registers that
-    # they feed. (Placed at the mean of the cells that each connects to,
-    # 295 of the output word's 358 cells fell into a 20 x 60 um area beside
-    # the table SRAMs' read data, and detailed routing of run 24 stalled
-    # there at about 8,000 violations.)
+    # Places: each new cell at the mean place of the old cells and registers
+    # that it connects to, in one round, or else at the registers that it
+    # feeds. (Repeating the round eight times, with new cells counted at
+    # their last places, pulled 295 of the output word's 358 cells into one
+    # 20 x 60 um area beside the table SRAMs' read data, where detailed
+    # routing of run 24 stalled at about 8,000 violations. Placed on the old
+    # cells of their bit, nearest first, they read -160.4 ps after the
+    # repairs, run 25, since a bit's cells then lay up to 120 um apart.)
     set loads_of [dict create]
     set drivers_of [dict create]
     foreach inst $new_cells {
@@ -398,36 +357,31 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         }
         dict set fed_by $inst [dict keys $fed_registers]
     }
-    set placed [dict create]
-    foreach register $registers {
-        set places [dict get $old_places $register]
-        set rank 0
-        set queue [list [driver [[$register findITerm D] getNet]]]
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue current]
-            if {$current eq "NULL" || [dict exists $placed $current] || ![dict exists $fed_by $current]
-                || [llength [dict get $fed_by $current]] != 1} {
-                continue
-            }
-            lassign [lindex $places [expr {min($rank, [llength $places] - 1)}]] x y
-            incr rank
-            $current setLocation [expr {int($x)}] [expr {int($y)}]
-            dict set placed $current 1
-            lappend queue {*}[dict get $drivers_of $current]
-        }
+    set is_new [dict create]
+    foreach inst $new_cells {
+        dict set is_new $inst 1
     }
     foreach inst $new_cells {
-        if {![dict exists $placed $inst]} {
-            set sum_x 0.0
-            set sum_y 0.0
-            set fed [dict get $fed_by $inst]
-            foreach register $fed {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach neighbour [concat [dict get $drivers_of $inst] [dict get $loads_of $inst]] {
+            if {$neighbour ne "NULL" && ![dict exists $is_new $neighbour]} {
+                lassign [location $neighbour] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            foreach register [dict get $fed_by $inst] {
                 lassign [location $register] x y
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
+                incr count
             }
-            $inst setLocation [expr {int($sum_x / [llength $fed])}] [expr {int($sum_y / [llength $fed])}]
         }
+        $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 828 "port gates: $tag logic of [llength $cone] cells from [$port_net getName] synthesised again as [llength $new_cells] cells"
