@@ -72,3 +72,41 @@ Run 24's ECO log::
     [INFO FLW-0814] eco: useful skew on 55 registers (0 capturing from a port), 14 delay cells
     [INFO FLW-0970] eco repaired: setup 8.2 ps (TNS 0), hold 10.0 ps
     [INFO FLW-0818] eco: 39179 nets keep their guides, 7842 take the new global route's
+
+Routing
+-------
+
+Detailed routing converged slowly and was stopped in its seventh pass, after
+about 2 h 10 min::
+
+    pass (from 0)  0       1       2       3      4      5
+    violations     29,003  13,835  12,266  8,737  8,202  8,028 (report)
+
+Of the 8,028 violations in the report after pass 5, 8,024 lay in one area,
+x 40 to 60 um and y 180 to 240 um (shorts and end-of-line keep-outs from M2
+to M7, on the new logic's nets, the table SRAM's read data and the supply).
+``port_gates.tcl`` had put each new cell at the mean place of the cells it
+connects to, and repeated that eight times, which pulled 295 of the output
+word's 358 new cells into that area, beside the table SRAMs' read data,
+while the old cells that they replace were spread over y 160 to 320 um:
+
+======================  ===================================================
+cells, by 20 um area    (x, y) in um: count
+======================  ===================================================
+old cells replaced      (40, 180): 78, (20, 180): 50, (60, 160): 25,
+                        (40, 300): 24, and 21 more areas
+new cells, run 24       (40, 200): 133, (40, 180): 120, (40, 220): 42,
+                        and 7 more areas
+new cells, run 25       (40, 180): 60, (20, 180): 43, (20, 280): 42,
+                        (60, 260): 30, and 17 more areas
+new cells, run 26       (20, 180): 56, (40, 180): 49, (40, 200): 39,
+                        (60, 160): 35, and 17 more areas
+======================  ===================================================
+
+Run 25 (commit 25cd0ab) put the new cells that feed one register on the
+places of the old cells that fed only that register, nearest first from the
+D input back. That spread them as the old cells were spread, but a bit's
+cells then lay up to 120 um apart, and the repairs reached only -160.4 ps
+(TNS -1,548 ps); it was stopped before routing. Since commit 06e93ca each
+new cell goes to the mean place of the old cells and registers that it
+connects to, in one round, and run 26 repeats run 24 with that placement.

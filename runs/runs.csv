@@ -31,3 +31,5 @@ cluster-20,cluster,fb7f5ea,final,-76.7,-1478,-0.7,0,0,6027,clock balance to the 
 cluster-21,cluster,ae42642,eco,-6.2,-10,10.0,0,,,RTL ECO on run 20 layout (484 registers of absent slots removed; scan chains closed over them) with balance on extracted parasitics and useful skew; figures after the repairs before routing; 80 slew misses to 0; stopped in detailed routing (third pass; 2799 violations) since the uncapped skew would have put the flat skew near 140 ps
 cluster-22,cluster,c8609ed,final,-60.8,-714,-5.5,0,0,5940,RTL ECO through make cluster-eco-final on run 20 layout: slots removed; balance on extracted parasitics; useful skew capped by the flat and port skew limits; fab_out_ready input buffer at its pin; -2.2 ps setup before routing and -60.8 ps after (every net on a new global route); routes clean in 8 passes (1 h 8 min); full sign-off of cluster_eco FAIL (slack electrical) 28 passed; constrained frozen equiv DRC LVS IR pass; 41 slew misses; 40 scan chains shift
 cluster-23,cluster,86d7199,final,-57.3,,-0.4,0,2,,RTL ECO as run 22 with every net whose pins did not change routed along its old guides (41337 of 47042 nets); -2.2 ps before routing and -57.3 ps at sign-off (127 endpoints: 106 from fab_out_ready and 10 from fab_in_valid); hold -0.4 ps; 8 slew misses; detailed routing stalled at 2 M2 spacing violations at the notch edge after 40 passes (1 h 38 min); layout checks pass
+cluster-24,cluster,09b1f88,eco,8.2,0,10.0,0,8028,,RTL ECO with the port clock gates (eco/port_gates.patch; port logic resynthesised with the port held at 1; 45 ICGs) and a 20 ps setup margin on run 20 layout; figures after the repairs before routing; no global route overflow; detailed routing stalled around 8000 violations in one 20 x 60 um area where the new cells had been pulled together; stopped in its seventh pass
+cluster-25,cluster,25cd0ab,eco,-160.4,-1548,10.0,,,,as run 24 with the new port logic cells on the places of the old cells of their bit (nearest first); figures after the repairs before routing; stopped

@@ -144,6 +144,21 @@ source [file join [file dirname [info script]] port_gates.tcl]
 if {[info exists ::env(CLUSTER_RTL_ECO)] && $::env(CLUSTER_RTL_ECO)} {
   ::absent_slots::remove_absent_slots
   ::port_gates::gate_port_registers
+  # A net whose pins changed loses its wires, which may end on a new cell's
+  # pin (extraction then stops with ODB-0390, run 26), and takes the
+  # placement estimate until it is routed again.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists net_pins_before($name)] || $net_pins_before($name) ne [net_pin_signature $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::info FLW 819 "eco: $unrouted nets with changed pins lose their wires"
 }
 if {[info exists ::env(CLUSTER_ECO_DRY)] && $::env(CLUSTER_ECO_DRY) eq "slots"} {
   ::absent_slots::scan_chain_report $::env(REPORTS_DIR)/5_4_scan_chains_trial.txt 32 39
