@@ -307,14 +307,14 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         $pin connect $net
     }
 
-    # Places: each new cell at the mean place of the old cells and registers
-    # that it connects to, in one round, or else at the registers that it
-    # feeds. (Repeating the round eight times, with new cells counted at
-    # their last places, pulled 295 of the output word's 358 cells into one
-    # 20 x 60 um area beside the table SRAMs' read data, where detailed
-    # routing of run 24 stalled at about 8,000 violations. Placed on the old
-    # cells of their bit, nearest first, they read -160.4 ps after the
-    # repairs, run 25, since a bit's cells then lay up to 120 um apart.)
+    # Places, in two rounds: each new cell at the mean place of the old
+    # cells and registers that it connects to (or else at the registers that
+    # it feeds), then at the mean place of every cell that it connects to.
+    # The first round alone left a bit's cells apart and repaired to
+    # -13.9 ps before routing (run 26), the two rounds to +20.0 ps. Eight
+    # rounds from the register pulled 295 of the output word's 358 cells
+    # into one 20 x 60 um area beside the table SRAMs' read data, where
+    # detailed routing of run 24 stalled at about 8,000 violations.
     set loads_of [dict create]
     set drivers_of [dict create]
     foreach inst $new_cells {
@@ -383,6 +383,22 @@ proc ::port_gates::resynthesise {block tag registers port_net} {
         }
         $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $new_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach neighbour [concat [dict get $drivers_of $inst] [dict get $loads_of $inst]] {
+            if {$neighbour ne "NULL"} {
+                lassign [location $neighbour] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+        }
     }
     utl::info FLW 828 "port gates: $tag logic of [llength $cone] cells from [$port_net getName] synthesised again as [llength $new_cells] cells"
     return [llength $new_cells]
