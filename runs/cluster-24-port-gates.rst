@@ -109,4 +109,19 @@ D input back. That spread them as the old cells were spread, but a bit's
 cells then lay up to 120 um apart, and the repairs reached only -160.4 ps
 (TNS -1,548 ps); it was stopped before routing. Since commit 06e93ca each
 new cell goes to the mean place of the old cells and registers that it
-connects to, in one round, and run 26 repeats run 24 with that placement.
+connects to, in one round. Run 26 (commit 06e93ca) first stopped in the
+ECO's extraction::
+
+    [ERROR ODB-0390] order_wires failed: net _22526_, shorts to another term at wire point (57537 186687)
+
+A new cell's pin had landed on a routed wire of a net that it joins. Since
+commit ba8eb38 every net whose pins the RTL ECO changed loses its wires
+before extraction (2,495 nets, FLW-0819) and takes the placement estimate
+until it is routed again. Run 26 then repaired to -13.9 ps (TNS -38 ps): a
+bit's new cells sat at the means of their old neighbours, apart from each
+other, with up to 21 fF of wire between two of them. A trial with a second
+round, each cell at the mean place of every cell that it connects to,
+repaired to +20.0 ps, so run 26 was stopped in its first routing pass and
+run 27 (commit 4f770de) repeats it with both rounds (the new cells, by
+20 um area: (40, 200): 85, (40, 240): 43, (40, 180): 34, (20, 200): 31, and
+11 more areas; the old cells reached 78 in one area).

@@ -33,3 +33,4 @@ cluster-22,cluster,c8609ed,final,-60.8,-714,-5.5,0,0,5940,RTL ECO through make c
 cluster-23,cluster,86d7199,final,-57.3,,-0.4,0,2,,RTL ECO as run 22 with every net whose pins did not change routed along its old guides (41337 of 47042 nets); -2.2 ps before routing and -57.3 ps at sign-off (127 endpoints: 106 from fab_out_ready and 10 from fab_in_valid); hold -0.4 ps; 8 slew misses; detailed routing stalled at 2 M2 spacing violations at the notch edge after 40 passes (1 h 38 min); layout checks pass
 cluster-24,cluster,09b1f88,eco,8.2,0,10.0,0,8028,,RTL ECO with the port clock gates (eco/port_gates.patch; port logic resynthesised with the port held at 1; 45 ICGs) and a 20 ps setup margin on run 20 layout; figures after the repairs before routing; no global route overflow; detailed routing stalled around 8000 violations in one 20 x 60 um area where the new cells had been pulled together; stopped in its seventh pass
 cluster-25,cluster,25cd0ab,eco,-160.4,-1548,10.0,,,,as run 24 with the new port logic cells on the places of the old cells of their bit (nearest first); figures after the repairs before routing; stopped
+cluster-26,cluster,ba8eb38,eco,-13.9,-38,10.0,,,,as run 24 with each new port logic cell at the mean place of its old neighbours in one round and the changed nets unrouted before extraction; figures after the repairs before routing; stopped in the first detailed routing pass

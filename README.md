@@ -21,20 +21,34 @@ PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
 rebuilt from an empty build folder by `make signoff` (run tile-10, commit
 e7eb5ec) it passes again with every record figure equal.
 
-The RTL is frozen at commit 8e5c5dc, and `rtl/` keeps it. One change followed
-the freeze as an ECO: `eco/absent_slots.patch` generates the output block's
-position and F' registers only for the atom slots of present columns (with
-three columns, slots 3, 7, 11 and 15 held 484 registers without a function,
-behind which 281 scan inputs were timed in no mode). `make cluster-eco-final`
-applies the patch to a copy of the RTL, synthesises it, and runs the
-post-route ECO (`flow/cluster/eco.tcl` with `flow/cluster/absent_slots.tcl`)
-on the frozen design's routed layout: it takes the same registers out and
-closes each scan chain over them, balances the clock tree on extracted
-parasitics, adds useful skew within the flat and port skew limits, moves
-`fab_out_ready`'s input buffer to its pin, repairs slew, setup and hold, and
-routes again. `signoff/cluster_eco.toml` signs the result off against the
-patched RTL, with a `[frozen]` table (ports, pins, pin order and outline
-unchanged from the frozen design's routed layout).
+The RTL is frozen at commit 8e5c5dc, and `rtl/` keeps it. Two changes
+followed the freeze as ECOs. `eco/absent_slots.patch` generates the output
+block's position and F' registers only for the atom slots of present columns
+(with three columns, slots 3, 7, 11 and 15 held 484 registers without a
+function, behind which 281 scan inputs were timed in no mode).
+`eco/port_gates.patch` clocks the fabric port registers (`fab_out_data`,
+`word_q`) through clock gates enabled by `out_free` and `fab_in_valid`, so
+that the two late fabric inputs no longer reach a load mux at each of 128 D
+inputs. `make cluster-eco-final` applies the patches to a copy of the RTL,
+synthesises it, and runs the post-route ECO (`flow/cluster/eco.tcl` with
+`flow/cluster/absent_slots.tcl` and `flow/cluster/port_gates.tcl`) on the
+frozen design's routed layout: it takes the slots' registers out and closes
+each scan chain over them, resynthesises the logic between each fabric port
+and its register with Yosys (the port held at 1) and puts an ICG on each of
+the register's clock nets, balances the clock tree on extracted parasitics,
+adds useful skew within the flat and port skew limits, repairs slew, setup
+(20 ps margin) and hold, and routes again. `signoff/cluster_eco.toml` signs
+the result off against the patched RTL, with a `[frozen]` table (ports,
+pins, pin order and outline unchanged from the frozen design's routed
+layout).
+
+With the port gates the ECO reads +20.0 ps of setup and +10.0 ps of hold
+before routing (run cluster-27, commit 4f770de), where run 23 read -2.2 ps.
+Runs 24 to 26 found where the new cells must go: pulled together, they
+stalled detailed routing at about 8,000 violations in one 20 x 60 um area
+(run 24); spread apart, they repaired only to -160.4 and -13.9 ps (runs 25
+and 26). Run 27 was routing when this was written, and the figures below are
+still those of run 22.
 
 Run cluster-22 (commit c8609ed, from run 20's routed layout of the frozen
 RTL) ends its full `signoff run signoff/cluster_eco.toml` in SIGNOFF FAIL with
@@ -78,7 +92,7 @@ routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile routing layers | M6 | M2 to M6 | bcdd2ad, tile-09 |
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
-| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL) |
+| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL); the same on the RTL with both patches, a141323 (`signoff run --only mutants,coverage`) |
 | channels | at most 10 um | 6.05 to 9.67 um | 86d7199, cluster-23, `make check-layout-cluster` |
 | cluster SLVT share | at most 25% | 13.9% routed (5,833 of 42,070 cells) | 86d7199, cluster-23, `make check-layout-cluster` |
 | cluster setup at SS | 0 ps | -60.8 ps (44 endpoints: 30 from `fab_out_ready` into the output block, worst -36.3 ps; 12 in the embedding evaluator, worst -60.8 ps; 2 from `scan_in` ports); -2.2 ps before the ECO's routing. Frozen design, run 20: -76.7 ps, 99 endpoints | c8609ed, cluster-22 (full sign-off); fb7f5ea, cluster-20 |
@@ -115,7 +129,7 @@ size, which the specification states.
 
 ### Closed
 - Specification, interface and design review table (`doc/`); RTL frozen at
-  8e5c5dc; one RTL change after it, as an ECO with its own sign-off
+  8e5c5dc; two RTL changes after it, as ECOs with their own sign-off
   configuration (`eco/`, `signoff/cluster_eco.toml`).
 - Bit-exact reference model with its own tests, and the generated cases.
 - The whole RTL, a self-checking testbench of twelve runs on both levels,
@@ -138,18 +152,13 @@ size, which the specification states.
   its figure: setup at SS (-60.8 ps, 44 endpoints), hold at FF (-5.5 ps,
   two scan inputs), 41 slew pins at SS, and the record row.
 - Setup at SS on the fabric's input ports (run 23: 106 endpoints from
-  `fab_out_ready`, worst -57.3 ps, and 10 from `fab_in_valid`). From
-  `fab_out_ready` into the output register: the fabric
-  takes 355 ps of the 889, the input delay counts from the mean register
-  arrival at the late derate (about 665 ps at SS) while the capturing
-  register sits at the early derate (about 592 ps), so about 400 ps remain
-  for the port, the enable's fan-out to 128 registers and the data mux; the
-  ECO's best before routing was -2.2 ps; run 22 routed -36.3 ps and run 23,
-  with the port's buffer at its pin and the long wire after it, -57.3 ps. Useful
-  skew cannot help here, since these registers drive output ports and
-  sign-off holds port registers within 44.45 ps of the mean. A clock gate
-  on the output register, enabled by the load, would take the 128-way
-  fan-out off the path; that is an RTL change (an ECO patch).
+  `fab_out_ready`, worst -57.3 ps, and 10 from `fab_in_valid`). The fabric
+  takes 355 ps of the 889, and the input delay counts from the mean register
+  arrival at the late derate while the capturing register sits at the early
+  one, so about 400 ps remained for the port, the enable's fan-out to 128
+  registers and the data mux. `eco/port_gates.patch` takes the fan-out off
+  these paths (each port now reaches one enable buffer for 21 or 24 ICGs);
+  its routed result (run 27) is not in yet.
 - The post-route ECO routes the whole design again (about 1 h 10 min of
   detailed routing). A trial that kept the untouched nets' wires (run 19)
   started detailed routing with 666,593 violations; a trial on the tile that
@@ -197,7 +206,7 @@ levels and on the RTL ECO's patched copy, the lookup round trip check and its se
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit ba273b0 (30 min); the later commits change the cluster's post-route
+commit 76adfdd (31 min); the later commits change the cluster's post-route
 ECO stage, which CI does not run, and documents. Other targets:
 
 | target | what it does |
