@@ -92,7 +92,7 @@ routed cluster is in `doc/cluster_layout.png` (drawn by
 | tile routing layers | M6 | M2 to M6 | bcdd2ad, tile-09 |
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
-| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL); the same on the RTL with both patches, a141323 (`signoff run --only mutants,coverage`) |
+| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | c8609ed, cluster-22 (full sign-off of the ECO, patched RTL); the same on the RTL with both patches, 09b1f88 (`signoff run --only mutants,coverage`) |
 | channels | at most 10 um | 6.05 to 9.67 um | 86d7199, cluster-23, `make check-layout-cluster` |
 | cluster SLVT share | at most 25% | 13.9% routed (5,833 of 42,070 cells) | 86d7199, cluster-23, `make check-layout-cluster` |
 | cluster setup at SS | 0 ps | -60.8 ps (44 endpoints: 30 from `fab_out_ready` into the output block, worst -36.3 ps; 12 in the embedding evaluator, worst -60.8 ps; 2 from `scan_in` ports); -2.2 ps before the ECO's routing. Frozen design, run 20: -76.7 ps, 99 endpoints | c8609ed, cluster-22 (full sign-off); fb7f5ea, cluster-20 |
