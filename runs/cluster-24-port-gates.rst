@@ -125,3 +125,17 @@ repaired to +20.0 ps, so run 26 was stopped in its first routing pass and
 run 27 (commit 4f770de) repeats it with both rounds (the new cells, by
 20 um area: (40, 200): 85, (40, 240): 43, (40, 180): 34, (20, 200): 31, and
 11 more areas; the old cells reached 78 in one area).
+
+Run 27
+------
+
+Run 27 reads +20.0 ps of setup and +10.0 ps of hold before routing, with no
+global route overflow::
+
+    [INFO FLW-0970] eco repaired: setup 20.0 ps (TNS 0), hold 10.0 ps
+    [INFO FLW-0818] eco: 39144 nets keep their guides, 7950 take the new global route's
+
+Its detailed routing converges (this record was written in its fifth pass)::
+
+    pass (from 0)  0       1      2      3
+    violations     22,469  7,359  5,433  1,624
