@@ -135,7 +135,15 @@ global route overflow::
     [INFO FLW-0970] eco repaired: setup 20.0 ps (TNS 0), hold 10.0 ps
     [INFO FLW-0818] eco: 39144 nets keep their guides, 7950 take the new global route's
 
-Its detailed routing converges (this record was written in its fifth pass)::
+Its detailed routing converges slowly::
 
-    pass (from 0)  0       1      2      3
-    violations     22,469  7,359  5,433  1,624
+    pass (from 0)  0       1      2      3      4      5
+    violations     22,469  7,359  5,433  1,624  1,217  1,123
+
+Of the 1,123 violations after pass 5, 987 lie in x 40 to 60 um, y 200 to
+220 um, the area where run 24 stalled: the new cells' densest area (85 of
+358), the clock trees of row 0's force component registers and the table
+SRAMs' read data meet there. The next placement should hold the new cells'
+density in that area below the old cells' (at most 78 in a 20 um square) or
+pad them before legalisation. Routing was still running when this record
+was last written.
