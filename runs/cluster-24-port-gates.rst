@@ -137,13 +137,22 @@ global route overflow::
 
 Its detailed routing converges slowly::
 
-    pass (from 0)  0       1      2      3      4      5
-    violations     22,469  7,359  5,433  1,624  1,217  1,123
+    pass (from 0)  0       1      2      3      4      5      6      7
+    violations     22,469  7,359  5,433  1,624  1,217  1,123  1,038  904
 
 Of the 1,123 violations after pass 5, 987 lie in x 40 to 60 um, y 200 to
 220 um, the area where run 24 stalled: the new cells' densest area (85 of
 358), the clock trees of row 0's force component registers and the table
 SRAMs' read data meet there. The next placement should hold the new cells'
 density in that area below the old cells' (at most 78 in a 20 um square) or
-pad them before legalisation. Routing was still running when this record
-was last written.
+pad them before legalisation. At about 120 fewer violations in each
+7-minute pass, routing would not have ended within the session, so run 27
+was stopped in its ninth pass, after 1 h 58 min of detailed routing; none of
+its routed figures exists.
+
+A trial after run 27 padded the new cells by one site on each side before
+legalisation and stopped after the global route: the densest area still held
+82 of them after legalisation (the old cells there: 17), so padding alone
+does not clear it, and the change was not kept. The next attempt should keep
+the new cells out of that area, for example by placing a bit's cells no
+nearer to it than the old cells of that bit were.

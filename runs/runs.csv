@@ -34,3 +34,4 @@ cluster-23,cluster,86d7199,final,-57.3,,-0.4,0,2,,RTL ECO as run 22 with every n
 cluster-24,cluster,09b1f88,eco,8.2,0,10.0,0,8028,,RTL ECO with the port clock gates (eco/port_gates.patch; port logic resynthesised with the port held at 1; 45 ICGs) and a 20 ps setup margin on run 20 layout; figures after the repairs before routing; no global route overflow; detailed routing stalled around 8000 violations in one 20 x 60 um area where the new cells had been pulled together; stopped in its seventh pass
 cluster-25,cluster,25cd0ab,eco,-160.4,-1548,10.0,,,,as run 24 with the new port logic cells on the places of the old cells of their bit (nearest first); figures after the repairs before routing; stopped
 cluster-26,cluster,ba8eb38,eco,-13.9,-38,10.0,,,,as run 24 with each new port logic cell at the mean place of its old neighbours in one round and the changed nets unrouted before extraction; figures after the repairs before routing; stopped in the first detailed routing pass
+cluster-27,cluster,4f770de,eco,20.0,0,10.0,0,904,,as run 26 with a second placement round for the new port logic cells; figures after the repairs before routing; detailed routing converged slowly (1123 violations after pass 5; 987 in the area where run 24 stalled; 904 after pass 7); stopped in the ninth pass

@@ -44,11 +44,13 @@ layout).
 
 With the port gates the ECO reads +20.0 ps of setup and +10.0 ps of hold
 before routing (run cluster-27, commit 4f770de), where run 23 read -2.2 ps.
-Runs 24 to 26 found where the new cells must go: pulled together, they
-stalled detailed routing at about 8,000 violations in one 20 x 60 um area
-(run 24); spread apart, they repaired only to -160.4 and -13.9 ps (runs 25
-and 26). Run 27 was routing when this was written, and the figures below are
-still those of run 22.
+Runs 24 to 27 searched for where the new cells must go: pulled together,
+they stalled detailed routing at about 8,000 violations in one 20 x 60 um
+area (run 24); spread apart, they repaired only to -160.4 and -13.9 ps (runs
+25 and 26); placed in two rounds (run 27), they repaired to +20.0 ps, but
+detailed routing still kept about 900 violations in the same area after
+eight passes and was stopped. No port-gated layout is routed yet, so the
+figures below are still those of run 22.
 
 Run cluster-22 (commit c8609ed, from run 20's routed layout of the frozen
 RTL) ends its full `signoff run signoff/cluster_eco.toml` in SIGNOFF FAIL with
@@ -157,8 +159,11 @@ size, which the specification states.
   arrival at the late derate while the capturing register sits at the early
   one, so about 400 ps remained for the port, the enable's fan-out to 128
   registers and the data mux. `eco/port_gates.patch` takes the fan-out off
-  these paths (each port now reaches one enable buffer for 21 or 24 ICGs);
-  its routed result (run 27) is not in yet.
+  these paths (each port now reaches one enable buffer for 21 or 24 ICGs)
+  and reads +20.0 ps before routing (run 27), but its layout does not route
+  yet: detailed routing keeps about 900 violations where the new cells lie
+  densest, beside row 0's force component clock trees and the table SRAMs'
+  read data (runs 24 and 27).
 - The post-route ECO routes the whole design again (about 1 h 10 min of
   detailed routing). A trial that kept the untouched nets' wires (run 19)
   started detailed routing with 666,593 violations; a trial on the tile that
