@@ -50,7 +50,9 @@ area (run 24); spread apart, they repaired only to -160.4 and -13.9 ps (runs
 25 and 26); placed in two rounds (run 27), they repaired to +20.0 ps, but
 detailed routing still kept about 900 violations in the same area after
 eight passes and was stopped. No port-gated layout is routed yet, so the
-figures below are still those of run 22.
+figures below are still those of run 22, which rebuilds from its own commit
+(c8609ed, `make cluster-eco-final`); at the head, the same command builds the
+port-gated ECO, whose routing does not yet converge.
 
 Run cluster-22 (commit c8609ed, from run 20's routed layout of the frozen
 RTL) ends its full `signoff run signoff/cluster_eco.toml` in SIGNOFF FAIL with
