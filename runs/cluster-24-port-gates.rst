@@ -153,6 +153,12 @@ its routed figures exists.
 A trial after run 27 padded the new cells by one site on each side before
 legalisation and stopped after the global route: the densest area still held
 82 of them after legalisation (the old cells there: 17), so padding alone
-does not clear it, and the change was not kept. The next attempt should keep
-the new cells out of that area, for example by placing a bit's cells no
-nearer to it than the old cells of that bit were.
+does not clear it, and the change was not kept. A second trial sent every
+new cell that the second round had moved into a 20 um area denser than the
+old cells had it back to its first-round place (265 cells): the densest
+area held 35 new cells instead of 85, but the repairs reached only
+-13.4 ps (TNS -55 ps), as in run 26, and that change was not kept either.
+Timing wants a bit's new cells together and the routing of that area wants
+fewer of them there, so the next attempt should change the new logic itself
+rather than its places, for example by keeping the old cells whose function
+the port does not change and replacing only those that it does.
