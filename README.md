@@ -165,9 +165,12 @@ size, which the specification states.
   and reads +20.0 ps before routing (run 27), but its layout does not route
   yet: detailed routing keeps about 900 violations where the new cells lie
   densest, beside row 0's force component clock trees and the table SRAMs'
-  read data (runs 24 and 27).
-- The post-route ECO routes the whole design again (about 1 h 10 min of
-  detailed routing). A trial that kept the untouched nets' wires (run 19)
+  read data (runs 24 and 27). Spreading them costs the timing (-13.4 and
+  -13.9 ps before routing), so the next attempt should replace only the
+  cells whose function the port changes and keep the rest of the old logic
+  in place.
+- The post-route ECO routes the whole design again (1 h 10 min to over 2 h
+  of detailed routing, so one routed attempt fits in a working day). A trial that kept the untouched nets' wires (run 19)
   started detailed routing with 666,593 violations; a trial on the tile that
   kept them under the global router's incremental mode stopped with
   RSZ-0074. The ECO now keeps the untouched nets' guides instead (run 23),
