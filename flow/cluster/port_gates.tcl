@@ -6,12 +6,13 @@
 # buffer tree, and those are the slowest input paths of the layout.
 # eco/port_gates.patch clocks both registers through a clock gate instead
 # (enable out_free and fab_in_valid) and leaves in the D logic only what the
-# port does not decide. gate_register makes the same change on the layout:
+# port does not decide. gate_port_registers makes the same change on the
+# layout:
 #
 # - The logic between the port and the register's D inputs is written out,
 #   synthesised again by Yosys with the port held at 1, and put back as new
-#   cells next to the cells that it takes its inputs from. With the gate
-#   open, the port is 1, so the D inputs see the same values as before.
+#   cells among the cells that they connect to. With the gate open, the port
+#   is 1, so the D inputs see the same values as before.
 # - Every clock net of the register gets a clock gate beside its driver, fed
 #   from the driver's input, so that the gated registers keep their depth in
 #   the tree.
