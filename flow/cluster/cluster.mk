@@ -174,8 +174,13 @@ $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl CLU
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $(CLUSTER_STAMPS)/route $(CLUSTER_ECO_STAMPS)/rtl $@.settings \
 	    flow/cluster/eco.tcl flow/cluster/absent_slots.tcl flow/cluster/port_gates.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
-# The post-route threshold swaps (vt_swap.tcl) on the ECO's routed layout.
-$(CLUSTER_ECO_STAMPS)/swap: $(CLUSTER_ECO_STAMPS)/eco CLUSTER_FORCE
+# The ECO's second round (eco_round2.tcl) on the first round's routed layout.
+$(CLUSTER_ECO_STAMPS)/eco2: $(CLUSTER_ECO_STAMPS)/eco CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< \
+	    flow/cluster/eco_round2.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl flow/cluster/route_layers.tcl
+
+# The post-route threshold swaps (vt_swap.tcl) on the second round's routed layout.
+$(CLUSTER_ECO_STAMPS)/swap: $(CLUSTER_ECO_STAMPS)/eco2 CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< \
 	    flow/cluster/vt_swap.tcl flow/cluster/vt_apply.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
@@ -183,8 +188,8 @@ $(CLUSTER_ECO_STAMPS)/final: $(CLUSTER_ECO_STAMPS)/swap CLUSTER_FORCE
 	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
 	    flow/cluster/layer_rc.tcl flow/cluster/final_report.tcl flow/cluster/final_figures.tcl
 
-# The ECO writes 6_1_fill.odb, which is kept as 5_4_eco.odb; the threshold swaps read it and write
-# 6_1_fill.odb for the final stages.
+# The ECO's first round writes 6_1_fill.odb, which is kept as 5_4_eco.odb; the second round reads it
+# and writes 5_5_eco2.odb; the threshold swaps read that and write 6_1_fill.odb for the final stages.
 $(CLUSTER_ECO_RESULTS)/5_4_eco.odb: $(CLUSTER_ECO_STAMPS)/eco $(CLUSTER_RESULTS)/5_route.odb
 	rm -rf $(addprefix $(CLUSTER_ECO_WORK)/,results logs reports objects)
 	mkdir -p $(CLUSTER_ECO_WORK)
@@ -195,13 +200,21 @@ $(CLUSTER_ECO_RESULTS)/5_4_eco.odb: $(CLUSTER_ECO_STAMPS)/eco $(CLUSTER_RESULTS)
 	mv $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc $(CLUSTER_ECO_RESULTS)/5_4_eco.sdc
 	mv $(CLUSTER_ECO_RESULTS)/6_1_fill.odb $(CLUSTER_ECO_RESULTS)/5_4_eco.odb
 
-$(CLUSTER_ECO_RESULTS)/6_1_fill.odb: $(CLUSTER_ECO_STAMPS)/swap $(CLUSTER_ECO_RESULTS)/5_4_eco.odb
+$(CLUSTER_ECO_RESULTS)/5_5_eco2.odb: $(CLUSTER_ECO_STAMPS)/eco2 $(CLUSTER_ECO_RESULTS)/5_4_eco.odb
+	rm -f $(CLUSTER_ECO_RESULTS)/6_* $(CLUSTER_ECO_RESULTS)/5_5_eco2*
+	$(CLUSTER_ECO_BACKEND) DETAILED_ROUTE_END_ITERATION=$(CLUSTER_ROUTE_PASSES) CLUSTER_ECO2_INPUT=5_4_eco \
+	    CLUSTER_ECO2_OUTPUT=5_5_eco2_new run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/eco_round2.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco2
+	mv $(CLUSTER_ECO_RESULTS)/5_5_eco2_new.sdc $(CLUSTER_ECO_RESULTS)/5_5_eco2.sdc
+	mv $(CLUSTER_ECO_RESULTS)/5_5_eco2_new.odb $(CLUSTER_ECO_RESULTS)/5_5_eco2.odb
+
+$(CLUSTER_ECO_RESULTS)/6_1_fill.odb: $(CLUSTER_ECO_STAMPS)/swap $(CLUSTER_ECO_RESULTS)/5_5_eco2.odb
 	rm -f $(CLUSTER_ECO_RESULTS)/6_*
 	rm -f $(CLUSTER_ECO_WORK)/objects/asap7/eam_cluster/base/vt_swaps.txt
-	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_4_eco CLUSTER_SWAP_OUTPUT=6_1_fill \
-	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap
-	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_4_eco CLUSTER_SWAP_OUTPUT=6_1_fill \
-	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
+	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_5_eco2 CLUSTER_SWAP_OUTPUT=6_1_fill \
+	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap
+	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_5_eco2 CLUSTER_SWAP_OUTPUT=6_1_fill \
+	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_apply.tcl RUN_LOG_NAME_STEM=5_7_vt_apply
 
 $(CLUSTER_ECO_RESULTS)/6_final.gds: $(CLUSTER_ECO_STAMPS)/final $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
 	$(CLUSTER_ECO_BACKEND) do-6_final.sdc
