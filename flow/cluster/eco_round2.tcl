@@ -6,16 +6,17 @@
 #
 # The first round (eco.tcl) makes the RTL ECO's change, balances the clock
 # tree and repairs, all on parasitics that are placement estimates for every
-# net that it changes (run cluster-28: 1,331 nets of the port logic, 315
-# delay cells, 1,417 hold buffers). Routed, run 28 moved against those
-# estimates: clock arrivals by -17 to +23 ps at the slow corner, setup from
-# +18.4 to -43.0 ps and hold from +10.0 to -11.9 ps. Over all nets the
-# estimate is near the extraction (extracted wire capacitance 1.10 times the
-# estimate on signal nets, 0.98 on clock nets), but single nets differ: on the
-# embedding evaluator's second step, whose worst path lost 67 ps, one net read
-# 25.7 fF estimated and 41.6 fF routed; the capture clock of the worst hold
-# miss came 24 ps later at the fast corner behind a delay cell whose input net
-# took another route.
+# net that it changes (run cluster-28: 1,331 nets that the RTL ECO changed,
+# 315 delay cells, 1,417 hold buffers), and routes every net again. Routed,
+# run 28 moved against its figures before routing: clock arrivals by -17 to
+# +23 ps at the slow corner, setup from +18.4 to -43.0 ps and hold from +10.0
+# to -11.9 ps. Over all nets the estimate is near the extraction (on run 28's
+# routed layout, extracted wire capacitance is 1.10 times the estimate on
+# signal nets and 0.98 times on clock nets), but single nets differ: on the
+# embedding evaluator's second step, whose worst path lost 67 ps, one net
+# read 25.7 fF before routing and 41.6 fF routed; the capture clock of the
+# worst hold miss came 23 ps later at the fast corner, 24 ps of it in one
+# delay cell's input wire.
 #
 # This round starts where every net has its extracted network, changes only
 # what the misses left ask for, and routes again with every net whose pins
@@ -23,7 +24,7 @@
 # routes. No balance here: a second balance of a balanced tree made the
 # spread worse in a trial (50 to 64 ps). In turn:
 # - the port registers' clock gates take their scan enable from a buffer of
-#   their own (run 28: 22 of 30 slew misses at SS were their SE pins, which
+#   their own (run 29: 22 of 30 slew misses at SS were their SE pins, which
 #   port_gates.tcl put on the port registers' own scan enable nets);
 # - slew and capacitance repair with 20% margins, as after the flow's global
 #   route, since a changed net has only its estimate;
@@ -571,8 +572,8 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/$::env(CLUSTER_ECO2_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(CLUSTER_ECO2_OUTPUT).sdc
 
-# figures of the routed round
+# figures of the routed round (run cluster-30 stopped with "Ambiguous command
+# name" in a report_checks -path_delay min here, after writing its layout;
+# sign-off reports the paths)
 extract_all
 report_slack routed
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
