@@ -204,29 +204,84 @@ if {$slew_pins == 0 && [sta::max_slew_violation_count] > 0} {
 utl::info FLW 856 "vt swap: $slew_pins pins over their slew limit, $slew_swaps drivers swapped"
 report_slack "slew swapped ($slew_swaps)"
 
-# setup: the LVT cells of each path under the margin go to SLVT, worst path
-# first; a path's swaps are undone if they take any of its cells' hold slack
-# below the hold margin (or lower, where it was already below). (The
-# resizer's own threshold swap, repair_timing -sequence vt_swap, crashed on
-# this layout.)
+# Setup, in rounds, each on the paths that the last round left:
+# - data: the LVT cells of each path under the margin go to SLVT, worst path
+#   first; a swap is undone if it takes the cell's hold slack below the
+#   hold margin (or lower, where it was already below), and that cell is
+#   not tried again. Each round takes every endpoint's worst path as the
+#   last round left it. (The resizer's own threshold swap, repair_timing
+#   -sequence vt_swap, crashed on this layout.)
+# - launch clocks: on each path that still misses setup, the clock cells
+#   that only the launching register's clock path holds (below the last
+#   cell that it shares with the capturing register's) go to SLVT, nearest
+#   the register first, so that the launch comes earlier. Such a cell clocks
+#   other registers too, so each swap is kept only if, over the whole
+#   design, the worst setup slack does not fall, the total negative slack
+#   rises, no hold slack falls below the hold margin where it was not
+#   already, and no slew violation is added. (Run cluster-30: the embedding
+#   evaluator's second step launched 71 ps after it captured, behind a delay
+#   cell of the balance.)
+proc clock_cells {inst} {
+  set cells {}
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    # a tile's clock pin
+    set clock_pin [$inst findITerm clk]
+  }
+  if {$clock_pin eq "NULL"} {
+    return $cells
+  }
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    lappend cells $cell
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+proc design_figures {} {
+  sta::find_timing -full_update
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::max_slew_violation_count]]
+}
 set setup_swaps 0
-set tried [dict create]
+set clock_swaps 0
+set clock_tries 0
+set refused [dict create]
+set clock_tried [dict create]
 for {set round 0} {$round < 50} {incr round} {
   # (a swap leaves the path objects stale, so they are read first)
   sta::find_timing -full_update
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $setup_margin -sort_by_slack] {
-    lappend paths [get_full_name [get_property $path_end endpoint]] [path_insts $path_end]
+    lappend paths [get_full_name [get_property $path_end startpoint]]>[get_full_name [get_property $path_end endpoint]] \
+      [path_insts $path_end]
   }
   set progress 0
-  foreach {endpoint insts} $paths {
-    if {[dict exists $tried $endpoint]} {
-      continue
-    }
-    dict set tried $endpoint 1
+  foreach {key insts} $paths {
+    set endpoint [lindex [split $key >] end]
     set done {}
     foreach inst $insts {
+      if {[dict exists $refused [$inst getName]]} {
+        continue
+      }
       set master [flavour $inst L SL]
       if {$master ne ""} {
         lappend done [list $inst [$inst getMaster] [inst_slack $inst min]]
@@ -236,29 +291,70 @@ for {set round 0} {$round < 50} {incr round} {
     if {[llength $done] == 0} {
       continue
     }
-    set undo 0
+    set kept 0
     foreach item $done {
       lassign $item inst master before
       set after [inst_slack $inst min]
       if {$after < $hold_margin && $after < $before} {
-        set undo 1
+        swap $inst $master "undone: hold"
+        dict set refused [$inst getName] 1
+      } else {
+        incr kept
       }
     }
-    if {$undo} {
-      foreach item $done {
-        lassign $item inst master
-        swap $inst $master "undone: hold"
-      }
+    if {$kept > 0} {
+      incr setup_swaps $kept
+      incr progress
+    }
+  }
+
+  sta::find_timing -full_update
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack] {
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$start eq "NULL" || $end eq "NULL"} {
       continue
     }
-    incr setup_swaps [llength $done]
-    incr progress
+    set capture [clock_cells [$end getInst]]
+    foreach cell [clock_cells [$start getInst]] {
+      if {[lsearch -exact $capture $cell] >= 0} {
+        break
+      }
+      if {![dict exists $clock_tried [$cell getName]]} {
+        dict set clock_tried [$cell getName] 1
+        lappend candidates [list $cell [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
   }
+  foreach candidate $candidates {
+    lassign $candidate cell endpoint
+    set master [flavour $cell L SL]
+    if {$master eq ""} {
+      continue
+    }
+    incr clock_tries
+    lassign [design_figures] setup tns hold slews
+    set old [$cell getMaster]
+    swap $cell $master "launch clock at $endpoint"
+    lassign [design_figures] setup_after tns_after hold_after slews_after
+    if {$setup_after < $setup || $tns_after <= $tns || ($hold_after < $hold_margin && $hold_after < $hold)
+        || $slews_after > $slews} {
+      swap $cell $old [format "undone: setup %.1f ps, TNS %.0f ps, hold %.1f ps, %d slew violations" \
+        [expr {$setup_after * 1e12}] [expr {$tns_after * 1e12}] [expr {$hold_after * 1e12}] $slews_after]
+    } else {
+      incr clock_swaps
+      incr progress
+    }
+  }
+  report_slack "setup round $round"
   if {$progress == 0} {
     break
   }
 }
-report_slack "setup swapped ($setup_swaps)"
+utl::info FLW 849 "vt swap: $setup_swaps data path cells swapped; $clock_tries launch clock cells tried, $clock_swaps swapped"
+report_slack "setup swapped ($setup_swaps, $clock_swaps)"
 
 # hold: SLVT cells of failing paths back to LVT, one at a time; a swap is
 # undone if it takes the cell's setup slack below the margin (or lower,
