@@ -62,7 +62,11 @@ proc report_slack {label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count]]
 }
 
-# the other flavour's master of an instance, or "" if there is none to use
+# The other flavour's master of an instance, or "" if there is none to use.
+# A don't-use pattern that the instance's own master already matches does
+# not bar its other flavour: the swap adds no cell of that kind and changes
+# only the implant of one that the flow placed (such as a scan register,
+# SDF*).
 proc flavour {inst from to} {
   global db
   set name [[$inst getMaster] getName]
@@ -74,7 +78,7 @@ proc flavour {inst from to} {
     return ""
   }
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $other]} {
+    if {[string match $pattern $other] && ![string match $pattern $name]} {
       return ""
     }
   }
@@ -211,16 +215,17 @@ report_slack "slew swapped ($slew_swaps)"
 #   not tried again. Each round takes every endpoint's worst path as the
 #   last round left it. (The resizer's own threshold swap, repair_timing
 #   -sequence vt_swap, crashed on this layout.)
-# - launch clocks: on each path that still misses setup, the clock cells
-#   that only the launching register's clock path holds (below the last
-#   cell that it shares with the capturing register's) go to SLVT, nearest
-#   the register first, so that the launch comes earlier. Such a cell clocks
-#   other registers too, so each swap is kept only if, over the whole
-#   design, the worst setup slack does not fall, the total negative slack
-#   rises, no hold slack falls below the hold margin where it was not
-#   already, and no slew violation is added. (Run cluster-30: the embedding
-#   evaluator's second step launched 71 ps after it captured, behind a delay
-#   cell of the balance.)
+# - registers and launch clocks: on each path that still misses setup, the
+#   capturing register (a shorter setup time), the launching register and
+#   the clock cells that only the launching register's clock path holds
+#   (below the last cell that it shares with the capturing register's) go to
+#   SLVT, nearest the register first, so that the launch comes earlier. A
+#   register or a clock cell also times other paths, so each swap is kept
+#   only if, over the whole design, the worst setup slack does not fall, the
+#   total negative slack rises, no hold slack falls below the hold margin
+#   where it was not already, and no slew violation is added. (Run
+#   cluster-30: the embedding evaluator's second step launched 71 ps after
+#   it captured, behind a delay cell of the balance.)
 proc clock_cells {inst} {
   set cells {}
   set clock_pin [$inst findITerm CLK]
@@ -264,7 +269,6 @@ set setup_swaps 0
 set clock_swaps 0
 set clock_tries 0
 set refused [dict create]
-set clock_tried [dict create]
 for {set round 0} {$round < 50} {incr round} {
   # (a swap leaves the path objects stale, so they are read first)
   sta::find_timing -full_update
@@ -308,8 +312,11 @@ for {set round 0} {$round < 50} {incr round} {
     }
   }
 
+  # A cell whose swap was undone is tried again in a later round, once other
+  # swaps have moved the worst path; a swapped cell has no LVT flavour left.
   sta::find_timing -full_update
   set candidates {}
+  set clock_tried [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max 0 -sort_by_slack] {
     set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
@@ -318,18 +325,24 @@ for {set round 0} {$round < 50} {incr round} {
       continue
     }
     set capture [clock_cells [$end getInst]]
-    foreach cell [clock_cells [$start getInst]] {
+    # the capturing register (a shorter setup time) and the launching one
+    # first, then the launching register's clock cells
+    if {![dict exists $clock_tried [[$end getInst] getName]]} {
+      dict set clock_tried [[$end getInst] getName] 1
+      lappend candidates [list [$end getInst] "capture register at [get_full_name [get_property $path_end endpoint]]"]
+    }
+    foreach cell [concat [list [$start getInst]] [clock_cells [$start getInst]]] {
       if {[lsearch -exact $capture $cell] >= 0} {
         break
       }
       if {![dict exists $clock_tried [$cell getName]]} {
         dict set clock_tried [$cell getName] 1
-        lappend candidates [list $cell [get_full_name [get_property $path_end endpoint]]]
+        lappend candidates [list $cell "launch at [get_full_name [get_property $path_end endpoint]]"]
       }
     }
   }
   foreach candidate $candidates {
-    lassign $candidate cell endpoint
+    lassign $candidate cell reason
     set master [flavour $cell L SL]
     if {$master eq ""} {
       continue
@@ -337,7 +350,7 @@ for {set round 0} {$round < 50} {incr round} {
     incr clock_tries
     lassign [design_figures] setup tns hold slews
     set old [$cell getMaster]
-    swap $cell $master "launch clock at $endpoint"
+    swap $cell $master $reason
     lassign [design_figures] setup_after tns_after hold_after slews_after
     if {$setup_after < $setup || $tns_after <= $tns || ($hold_after < $hold_margin && $hold_after < $hold)
         || $slews_after > $slews} {
