@@ -30,10 +30,14 @@ foreach line $lines {
   if {[string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # Fields by white space, not as a Tcl list: an instance name keeps its
+  # backslashes (u_embedding.fraction_q\[5\]\[9\]$_DFF_P_ as the database
+  # holds it).
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     utl::error FLW 864 "vt apply: unreadable line in $path: $line"
   }
-  lassign $line inst_name master_name
+  lassign $fields inst_name master_name
   set inst [$block findInst $inst_name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
