@@ -6,7 +6,10 @@ the frozen design's database. Each change after the freeze is a patch here,
 applied in name order to a copy (``make cluster-eco-rtl`` writes
 ``build/eco/rtl``). The cluster's post-route ECO (``flow/cluster/eco.tcl`` with
 ``CLUSTER_RTL_ECO=1``, ``make cluster-eco-final``) makes the same change on the
-frozen design's routed layout, and ``signoff/cluster_eco.toml`` signs the
+frozen design's routed layout; a second round (``flow/cluster/eco_round2.tcl``)
+repairs on that round's routed layout and routes again, and threshold swaps
+(``flow/cluster/vt_swap.tcl``, ``vt_apply.tcl``) finish it without touching
+a wire. ``signoff/cluster_eco.toml`` signs the
 result off against the patched copy (``designs/cluster_eco.json`` names the
 patched files) and its synthesis (``make cluster-eco-synth``).
 

@@ -18,9 +18,12 @@
 # In turn, at the extracted parasitics:
 # - each driver of a pin over its slew limit, LVT, goes to SLVT, unless that
 #   takes its hold slack below the hold margin;
-# - the LVT cells of each path that misses setup by less than
+# - in rounds, the LVT cells of each path whose setup slack is below
 #   CLUSTER_SWAP_SETUP_MARGIN ps go to SLVT, worst path first, unless that
-#   takes a cell's hold slack below the hold margin;
+#   takes a cell's hold slack below the hold margin; and on each path that
+#   still misses setup, its two registers and the clock cells that only its
+#   launch passes go to SLVT, each kept only if the whole design gains (see
+#   the setup rounds below);
 # - the SLVT cells of each path that misses hold by less than
 #   CLUSTER_SWAP_HOLD_MARGIN ps go to LVT, one at a time, and a swap is
 #   undone if it takes the cell's own setup slack below the setup margin.
