@@ -37,3 +37,6 @@ cluster-26,cluster,ba8eb38,eco,-13.9,-38,10.0,,,,as run 24 with each new port lo
 cluster-27,cluster,4f770de,eco,20.0,0,10.0,0,904,,as run 26 with a second placement round for the new port logic cells; figures after the repairs before routing; detailed routing converged slowly (1123 violations after pass 5; 987 in the area where run 24 stalled; 904 after pass 7); stopped in the ninth pass
 cluster-28,cluster,d5f767d,final,-43.0,-301,-10.9,0,0,6048,port logic head mapped again (4 new cells for the output word; 124 AND2 for the input word AND3s) and clock dummy loads kept; +18.4 ps setup and +10.0 ps hold before routing; no global route overflow; routes clean in 9 passes (2 h 7 min); full sign-off of cluster_eco FAIL (slack; electrical open) 28 passed; equiv frozen routing DRC LVS IR levels pass; setup misses 18 endpoints (10 in the embedding second step); hold misses 15 scan inputs at FF and word_q[39] at TT (-0.6 ps); 34 slew pins at SS and 28 at TT (worst on the output word ICGs scan enables); 40 scan chains shift; flat: every hop closes; skew 85.0 ps SS
 cluster-29,cluster,0840667,final,-37.2,-193,-10.9,0,0,6048,run 28 routed ECO through the threshold swap stage (vt_swap.tcl decides on the extracted layout; vt_apply.tcl swaps 35 cells on the routed layout: 4 slew drivers and 31 setup cells to SLVT; none for hold); full sign-off of cluster_eco FAIL (slack; electrical open) 28 passed; routing DRC LVS equiv IR levels pass; setup 14 endpoints; hold -10.9 ps FF (15) and -0.6 ps TT (1); 30 slew pins at SS 27 at TT 30 at FF (22 on the port clock gates scan enables); 40 scan chains shift; layout checks pass (SLVT 14.36%); flat: every hop closes; skew 85.0 ps SS 55.7 ps FF. A first swapped layout at 1accd7b written after extraction failed routing (10851 M2 min-area) and LVS
+cluster-30,cluster,625f6b4,final,-28.2,-127,4.5,0,0,6108,second ECO round (eco_round2.tcl) on run 28's routed ECO: port clock gates' SE on a buffer of their own; slew repair at 20%; useful skew on 18 registers; 406 hold buffers; +7.4 ps setup and +10.0 ps hold before routing; 45458 nets on their old guides; no global route overflow; routes clean in 23 passes (2 h 7 min); -31.5 ps routed; 23 threshold swaps; full sign-off of cluster_eco FAIL (slack) 28 passed; electrical and hold pass at every corner; setup -28.2 ps at SS on 8 endpoints (embedding second step); the round's script stopped after writing its layout on a path report (dropped in 70d6f02) and make resumed from its outputs
+cluster-31,cluster,4fa9305,swap,-11.1,-22,4.3,0,0,,run 30's second-round layout through the threshold swaps in rounds with launch clock cells (41 data path cells and 5 clock cells); figures at the ECO's extraction; its sign-off was stopped once a later version of the stage read better
+cluster-32,cluster,cf9862f,final,-4.2,-4,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the failing paths' registers and launch clock cells kept where the whole design gains (30 data path cells and 10 registers or clock cells); +0.8 ps setup and +4.3 ps hold at the ECO's extraction; full sign-off of cluster_eco FAIL (slack) 29 passed; electrical and hold pass at every corner; setup -4.2 ps at SS on one endpoint (scan_in[28] into tile (3,0) scan_in[4]); a first attempt at be11fd7 stopped in vt_apply.tcl on an escaped instance name

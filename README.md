@@ -12,7 +12,7 @@ clock. The atom tile (`eam_tile`) is hardened once and placed in every tile
 position of the cluster (`eam_cluster`), which holds the spine, the six SRAMs
 and a four-row, three-column tile array.
 
-![routed cluster, run cluster-29, 526.61 x 365.04 um](doc/cluster_layout.png)
+![routed cluster, run cluster-32, 526.61 x 365.04 um](doc/cluster_layout.png)
 
 ## Status
 
@@ -38,46 +38,54 @@ fabric port decides, with the port held at 1 (the enable's buffer tree and
 the per-bit logic keep their cells and places), puts an ICG on each of the
 register's clock nets, balances the clock tree on extracted parasitics,
 adds useful skew within the flat and port skew limits, repairs slew, setup
-(20 ps margin) and hold, routes again, and then swaps cells between LVT and
-SLVT on the routed layout. `signoff/cluster_eco.toml` signs
+(20 ps margin) and hold, and routes again. A second round
+(`flow/cluster/eco_round2.tcl`) starts from that routed layout, where every
+net has its extracted network: it gives the port registers' clock gates a
+scan enable buffer of their own, repairs slew (20% margins), setup and hold,
+and routes again with every net whose pins did not change on its old guides.
+The last stage swaps cells between LVT and SLVT on the routed layout
+(`flow/cluster/vt_swap.tcl` decides on the extracted layout,
+`flow/cluster/vt_apply.tcl` puts the swaps on the routed one): data cells of
+failing paths, and the failing paths' registers and the clock cells of their
+launch alone, each of those kept only where the whole design gains.
+`signoff/cluster_eco.toml` signs
 the result off against the patched RTL, with a `[frozen]` table (ports,
 pins, pin order and outline unchanged from the frozen design's routed
 layout).
 
-Run cluster-29 (commit 0840667, `make cluster-eco-final` from run 20's
-routed layout of the frozen RTL; its routed ECO is run 28's, commit d5f767d)
-ends its full `signoff run signoff/cluster_eco.toml` in SIGNOFF FAIL with
-28 checks passed, among them equivalence to the patched RTL, gate
-simulation, frozen, routing, DRC, LVS, IR drop, clocks and levels. It fails
-slack: setup at SS by 37.2 ps on 14 endpoints (TNS -192.5 ps), the worst
-in the embedding evaluator's second step (`u_step_second.high_q`, a 28-stage
-path whose launching clock arrives 21 ps after the capturing one), and hold
-at FF by 10.9 ps on 15 endpoints (the worst four are scan inputs fed from
-another register, the worst through three LVT hold buffers; the fifth is
-`word_q[39]` from `fab_in_data[39]`), and at TT by 0.6 ps on `word_q[39]`. Its electrical
-check is open: 30 slew pins at SS, 27 at TT and 30 at FF, 22 of them the
-scan enable pins of the port registers' 45 new clock gates, which
-`port_gates.tcl` connects to the registers' own scan enable nets. Before the
-swaps (run 28) one path from the fabric ports missed setup
-(`fab_out_data[72]`, -9.6 ps), where run 23 had 116 of its 127 misses from
-them (worst -57.3 ps). All 40 scan chains shift, the layout checks
-pass, and flat timing closes every tile hop at SS and FF in both modes,
-with a flat skew of 85.0 ps at SS (55.7 ps at FF). The record row is left unwritten while checks
-fail. The hold miss at TT had no row in `signoff/pending` when the run
-ended, so slack failed rather than stood open; with the pending list at the
-head, `signoff run --only slack,electrical` on the same layout says OPEN for
-both. `runs/cluster-28-port-head.rst` has the details.
+Run cluster-32 (commit cf9862f, `make cluster-eco-final`; its first ECO
+round is run 28's, commit d5f767d, on run 20's routed layout of the frozen
+RTL, its second round run 30's, commit 625f6b4) ends its full `signoff run
+signoff/cluster_eco.toml` in SIGNOFF FAIL with 29 checks passed, among them
+equivalence to the patched RTL, gate simulation, frozen, routing, DRC, LVS,
+IR drop, clocks, electrical (no slew or capacitance miss at any corner) and
+levels; hold passes at every corner in both modes. Slack fails on one
+endpoint: setup at SS in func mode misses by 4.2 ps from `scan_in[28]` into
+tile (3,0)'s scan input 4, a scan port timed in func mode against its
+355 ps budget (shift mode passes), whose port drives 22.5 fF to its first
+buffer. Its `--record` run wrote the figures to `runs/signoff.csv`; since
+slack fails, they were taken out again, and the record row stays pending.
+All 40 scan chains shift and the layout checks pass (SLVT 14.30%). Flat
+timing of run 30's layout closes every tile hop at SS and FF in both modes,
+with a flat skew of 85.9 ps at SS (54.7 ps at FF). `runs/cluster-30-eco-round2.rst`
+has the details.
 
-The ECO repairs on the extracted parasitics of the layout that it starts
-from, with estimates for the nets that it changes, and then routes every
-net again: run 28 read +18.4 ps of setup and +10.0 ps of hold before routing
-and -43.0 ps and -11.9 ps after. Repairs on the routed layout that add or
-resize cells need routing, and the detailed router does not keep the loaded
-wires (656,750 violations in its first pass with every unchanged net's wires
-kept), so the last stage only swaps cells between LVT and SLVT, whose
-footprints, pins and obstructions are the same (`flow/cluster/vt_swap.tcl`
-decides the swaps on the extracted layout, `flow/cluster/vt_apply.tcl` puts
-them on the routed one): 35 swaps took setup from -43.0 to -37.2 ps.
+The first ECO round repairs on estimates for every net that it changes and
+then routes every net again: run 28 read +18.4 ps of setup and +10.0 ps of
+hold before routing and -43.0 ps and -11.9 ps after, with clock arrivals
+moved by -17 to +23 ps. The second round repairs where only the nets that it
+changes lack their extracted network: run 30 read +7.4 ps and +10.0 ps
+before routing and -31.5 ps and +4.3 ps after (clock arrivals within -3.1
+to +5.0 ps); its setup misses were the embedding evaluator's second step,
+whose repaired nets routed longer than estimated and whose launching clock
+arrived 71 ps after the capturing one. Threshold swaps of those paths' data
+cells took setup to -28.2 ps (run 30's sign-off, 8 endpoints); the swaps of
+their registers and launch clock cells closed them (+0.8 ps at the ECO's
+extraction, run 32), and sign-off then reads the scan port's path above,
+which the ECO's own timing put above 0. Detailed routing with the untouched
+nets' wires kept fails (656,750 violations in its first pass, run 28's
+record), so each round routes every net again, each unchanged net on its
+old guides (2 h 7 min of detailed routing in runs 28 and 30).
 
 Runs 24 to 27 mapped the whole logic between each port and its register
 again (358 new cells for the output word) and none both met timing and
@@ -86,7 +94,7 @@ by 60.8 ps, 30 of its 44 misses from `fab_out_ready`. The frozen design's
 own layout (run cluster-20, flow at commit fb7f5ea) misses setup at SS by
 76.7 ps, hold at FF by 0.7 ps and has 80 slew misses and the 281
 unconstrained scan inputs; `signoff/pending` keeps its rows under `cluster:`
-and the ECO's under `cluster_eco:`. The picture at the top is run 29's
+and the ECO's under `cluster_eco:`. The picture at the top is run 32's
 routed cluster (`scripts/layout_picture.py --top-layer M7` on its GDS); the
 routed tile's is `doc/tile_layout.png`.
 
@@ -104,35 +112,36 @@ routed tile's is `doc/tile_layout.png`.
 | tile routing layers | M6 | M2 to M6 | bcdd2ad, tile-09 |
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
-| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | 0840667, cluster-29 (full sign-off of the ECO, patched RTL) |
-| channels | at most 10 um | 6.05 to 9.67 um | 0840667, cluster-29, `make check-layout-cluster` |
-| cluster SLVT share | at most 25% | 14.36% routed (6,152 of 42,846 cells; 14.28% before the threshold swaps) | 0840667, cluster-29, `make check-layout-cluster` |
-| cluster setup at SS | 0 ps | -37.2 ps (14 endpoints, TNS -192.5 ps; worst `u_embedding.u_step_second.high_q[26]`); -43.0 ps before the threshold swaps (run 28, 18 endpoints), +18.4 ps before the ECO's routing. Run 22 (before the port gates): -60.8 ps; frozen design, run 20: -76.7 ps | 0840667, cluster-29 (full sign-off); d5f767d, cluster-28; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster output setup at SS | 0 ps | +18.9 ps | 0840667, cluster-29 |
-| cluster hold at FF | 0 ps | -10.9 ps (15 endpoints, worst `u_output.result_sat[1]` scan input behind three LVT hold buffers); at TT -0.6 ps (`word_q[39]` from `fab_in_data[39]`); +10.0 ps before the ECO's routing. Run 22: -5.5 ps; frozen design, run 20: -0.7 ps | 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | 0840667, cluster-29; fb7f5ea, cluster-20 |
-| cluster global route | no overflow | none (10% derating), and none in the ECO's global route | fb7f5ea, cluster-20; d5f767d, cluster-28 |
-| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +28.0 ps (tile (2,0) > spine), worst hold +30.5 ps (bend > spine); FF worst hold +3.9 ps (spine > bend). Whole design: SS setup -61.8 ps (31 endpoints, worst `scan_in[26]` into tile (3,0)'s chain), FF hold -10.9 ps (14 endpoints, worst `u_output.result_sat[1]` scan input) | 0840667, cluster-29, `scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +30.5 ps, FF worst hold +3.9 ps); whole design: SS met (flat timing PASS), FF hold -10.9 ps (15 endpoints, as in func mode) | 0840667, cluster-29, `scripts/flat_timing.sh SS shift` and `FF shift` |
-| scan chains of the cluster | every chain shifts | 40 of 40 pass | 0840667, cluster-29, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 85.0 ps at SS (late arrivals: tiles' flops 660.3 to 733.8 ps, spine registers 648.8 to 704.5 ps; 70.1 ps early), 55.7 ps at FF | 0840667, cluster-29, `scripts/flat_timing.sh SS func` and `FF func` |
-| cluster port-register skew | 44 ps (5%) | 27.6 ps at SS (`u_output.fab_out_data[71]`), none of 339 over | 0840667, cluster-29 |
-| cluster clock slew at TT | 60 ps | 50.9 ps, none of 6,554 clock pins over | 0840667, cluster-29 |
-| cluster slew and capacitance | Liberty's limits | 30 slew misses at SS (worst 0.367 ns, `u_output.u_gate_data.u_cell_19/SE`), 27 at TT, 30 at FF, 22 of them clock gates' scan enable pins; capacitance met. Run 22: 41 at SS; frozen design, run 20: 80 | 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster power, workload at TT | reported | 88.3 mW (78.0 mW of it in the tiles' and SRAMs' views) | 0840667, cluster-29 |
-| cluster IR drop (static) | 2.0% | 1.11% VDD, 0.97% VSS | 0840667, cluster-29 |
-| cluster DRC, LVS | clean | clean | 0840667, cluster-29 |
-| cluster routing layers | M7 | M2 to M7, no router violation (the ECO's routing clean after 9 passes) | 0840667, cluster-29; d5f767d, cluster-28 |
-| cluster cells | 24,000 estimated, 36,000 checked | 29,212 logic cells (size check passes; 484 registers of absent slots removed) | 0840667, cluster-29 |
+| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | cf9862f, cluster-32 (full sign-off of the ECO, patched RTL) |
+| channels | at most 10 um | 6.05 to 9.67 um | cf9862f, cluster-32, `make check-layout-cluster` |
+| cluster SLVT share | at most 25% | 14.30% routed (6,219 of 43,478 cells, 40 of them swapped after routing) | cf9862f, cluster-32, `make check-layout-cluster` |
+| cluster setup at SS | 0 ps | -4.2 ps (1 endpoint: `scan_in[28]` into tile (3,0)'s `scan_in[4]`, a scan port timed in func mode; shift mode passes). Run 30 (second ECO round, before the swaps of registers and launch clocks): -28.2 ps (8 endpoints, worst `u_embedding.u_step_second.high_q[25]`); run 29 (first round only): -37.2 ps; run 22 (before the port gates): -60.8 ps; frozen design, run 20: -76.7 ps | cf9862f, cluster-32 (full sign-off); 625f6b4, cluster-30; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster output setup at SS | 0 ps | +29.8 ps | cf9862f, cluster-32 |
+| cluster hold at FF | 0 ps | +4.5 ps (+9.8 ps at TT, +19.2 ps at SS; both modes). Run 29: -10.9 ps at FF, -0.6 ps at TT; run 22: -5.5 ps; frozen design, run 20: -0.7 ps | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | cf9862f, cluster-32; fb7f5ea, cluster-20 |
+| cluster global route | no overflow | none (10% derating), and none in either ECO round's global route | fb7f5ea, cluster-20; d5f767d, cluster-28; 625f6b4, cluster-30 |
+| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -53.8 ps (17 endpoints, worst `scan_in[28]` into tile (3,0)'s chain) | 625f6b4, cluster-30, `scripts/flat_timing.sh SS func` and `FF func` |
+| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | 625f6b4, cluster-30, `scripts/flat_timing.sh SS shift` and `FF shift` |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass | cf9862f, cluster-32, `scripts/scan_shift.py --level cluster` |
+| compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | 625f6b4, cluster-30, `scripts/flat_timing.sh SS func` and `FF func` |
+| cluster port-register skew | 44 ps (5%) | 31.7 ps at SS (`u_output.fprime_count[4]`), none of 339 over | cf9862f, cluster-32 |
+| cluster clock slew at TT | 60 ps | 51.5 ps, none of 6,554 clock pins over | cf9862f, cluster-32 |
+| cluster slew and capacitance | Liberty's limits | met at every corner (worst slew 0.312 ns of 0.32 ns at SS; worst load 19.85 fF of 23.04 fF). Run 29: 30 slew misses at SS; run 22: 41; frozen design, run 20: 80 | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster power, workload at TT | reported | 88.3 mW (78.0 mW of it in the tiles' and SRAMs' views) | cf9862f, cluster-32 |
+| cluster IR drop (static) | 2.0% | 1.13% VDD, 0.97% VSS | cf9862f, cluster-32 |
+| cluster DRC, LVS | clean | clean | cf9862f, cluster-32 |
+| cluster routing layers | M7 | M2 to M7, no router violation (the second round's routing clean after 23 passes) | cf9862f, cluster-32; 625f6b4, cluster-30 |
+| cluster cells | 24,000 estimated, 36,000 checked | 29,212 logic cells (size check passes; 484 registers of absent slots removed) | cf9862f, cluster-32 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
 tile, the cluster figures from `signoff run signoff/cluster_eco.toml` on run
-cluster-29 (commit 0840667: run 28's ECO at commit d5f767d on run 20's
-layout, then the threshold swaps) or on the earlier runs that the table
-names, from `signoff run signoff/cluster.toml` on run cluster-20 (frozen
-RTL, flow at commit fb7f5ea), or from the project's scripts and the flow's
-reports where the table says so. Flat timing, the scan shift simulation
-and the layout checks ran on run 29's sign-off folder and layout.
+cluster-32 (commit cf9862f: the second ECO round of run 30, commit 625f6b4,
+on run 28's first round, commit d5f767d, on run 20's layout, then the
+threshold swaps) or on the earlier runs that the table names, from `signoff
+run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at commit
+fb7f5ea), or from the project's scripts and the flow's reports where the
+table says so. Flat timing, the scan shift simulation and the layout checks
+ran on run 32's sign-off folder and layout, flat timing so far on run 30's.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 29,000 logic cells of spine) is well above the planned
@@ -154,33 +163,35 @@ size, which the specification states.
   and the layout checks. `make signoff` runs them after both levels'
   `signoff run`. The ECO's scan chain trace stops on an open scan input
   (FLW-0811, run 21's record).
-- The cluster after both RTL ECOs (run 29): GDS with DRC, LVS, routing,
-  clocks, IR drop, equivalence, gate simulation, frozen, constrained and the
-  levels passing in its full `signoff run`; every tile hop closes in flat
-  timing, and all 40 scan chains shift.
+- The cluster after both RTL ECOs (run 32): GDS with DRC, LVS, routing,
+  clocks, electrical, IR drop, equivalence, gate simulation, frozen,
+  constrained and the levels passing in its full `signoff run`, hold met at
+  every corner in both modes, setup met on every path but one scan port's;
+  every tile hop closes in flat timing, and all 40 scan chains shift.
 
 ### Open
-- The cluster's sign-off misses (run 29), each in `signoff/pending` with
-  its figure: setup at SS (-37.2 ps, 14 endpoints), hold at
-  FF (-10.9 ps, 15 endpoints) and at TT (-0.6 ps, one input word bit),
-  slew (30 pins at SS, 27 at TT, 30 at FF), and the record row.
-- The next ECO round should give the port registers' clock gates their own
-  scan enable buffer (22 of the slew misses are their SE pins), repair hold
-  with a margin above the routing's shift (run 28 moved hold by 21.9 ps) and
-  take the embedding evaluator's second step, whose capturing clock arrives
-  21 ps before its launching one, into the useful skew step.
-- The post-route ECO routes the whole design again (1 h 10 min to 2 h 10 min
-  of detailed routing, so one routed attempt fits in a working day), and the
-  routed figures move from the repairs' by tens of ps (run 28: setup
-  -61.4 ps, hold -21.9 ps). Detailed routing with the untouched nets' wires
-  kept started at 666,593 violations (run 19) and at 656,750 with only 307
-  nets to route after post-route repairs (run 28's record), so post-route
-  fixes are threshold swaps only.
+- The cluster's sign-off (run 32), each miss in `signoff/pending` with its
+  figure: setup at SS in func mode, -4.2 ps on one endpoint (`scan_in[28]`
+  into tile (3,0)'s scan input 4, whose port drives 22.5 fF to its first
+  buffer; the ECO's own timing put it above 0), and the record row. An ECO
+  round that moves that buffer to its pin, as the first round does for
+  failing input ports, needs another full routing (about 2 h).
+- Each ECO round routes the whole design again (2 h 7 min of detailed
+  routing in runs 28 and 30), and the routed figures move from the repairs'
+  (run 28: setup -61.4 ps, hold -21.9 ps; run 30, with every unchanged net
+  on its old guides and extracted parasitics on all but the changed nets:
+  setup -38.9 ps, hold -5.7 ps). Detailed routing with the untouched nets'
+  wires kept started at 666,593 violations (run 19) and at 656,750 with only
+  307 nets to route after post-route repairs (run 28's record), so fixes on
+  a routed layout are threshold swaps only.
 - `make signoff` last ran from an empty build folder on run 17. Runs 18 and
   20 were built with `make cluster-final` from run 17's placement, runs 22
   and 28 with `make cluster-eco-final` from run 20's routed layout, run 29
-  from run 28's routed ECO, each checked with the commands that `make
-  signoff` runs.
+  from run 28's routed ECO, runs 30 and 32 from run 28's routed first ECO
+  round, each checked with the commands that `make signoff` runs. Run 30's
+  second round stopped on a path report after it had written its layout;
+  make resumed from its outputs once the report was dropped (commit
+  70d6f02).
 - Cluster size: 29,212 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
@@ -226,7 +237,7 @@ commit 69c0e35 (27 min). Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make tile-final`, `make cluster-final` | one level through routing and GDS, the frozen RTL (the cluster with its post-route ECO, `make cluster-eco`; `CLUSTER_ECO=0` takes the stock fill step instead) |
-| `make cluster-eco-final` | the RTL ECO: `eco/*.patch` applied to a copy of the RTL (`make cluster-eco-rtl`) and synthesised (`make cluster-eco-synth`), and the post-route ECO with the patches' layout change on the frozen design's routed layout (kept as `5_4_eco.odb`), the threshold swaps on its routed layout, and the final stages through GDS (`build/flow_cluster_eco`); `signoff/cluster_eco.toml` signs it off |
+| `make cluster-eco-final` | the RTL ECO: `eco/*.patch` applied to a copy of the RTL (`make cluster-eco-rtl`) and synthesised (`make cluster-eco-synth`), and the post-route ECO with the patches' layout change on the frozen design's routed layout (kept as `5_4_eco.odb`), its second round on that routed layout (`5_5_eco2.odb`), the threshold swaps on the second round's routed layout, and the final stages through GDS (`build/flow_cluster_eco`); `signoff/cluster_eco.toml` signs it off |
 | `make check-layout-tile`, `make check-layout-cluster`, `make check-layout-bad` | the layout checks and their bad inputs |
 | `make early` | `signoff run --early` on both levels |
 
