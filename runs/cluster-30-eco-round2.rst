@@ -222,3 +222,12 @@ the second round's routing, and no miss after the swaps); at TT it is the
 worst setup path in runs 30 and 32 (+115 ps). The record run wrote 14 figures to
 ``runs/signoff.csv``; as slack fails, they were taken out again and the
 record row stays in ``signoff/pending``.
+
+All 40 scan chains shift, and the layout checks pass (SLVT 14.30%, 6,219
+of 43,478 cells). Flat timing closes every tile hop at SS and FF in both
+modes (worst hop setup +33.4 ps at SS, worst hop hold +8.7 ps at FF), with
+the clk arrivals spread over 85.9 ps at SS and 54.7 ps at FF; the whole
+design passes in shift mode at both corners and at FF in func mode, and
+misses setup at SS in func mode by 53.8 ps on 10 endpoints (run 30: 17),
+the worst ``scan_in[28]`` into tile (3,0)'s scan chain, the same port as
+the cluster's one miss.

@@ -66,8 +66,10 @@ tile (3,0)'s scan input 4, a scan port timed in func mode against its
 buffer. Its `--record` run wrote the figures to `runs/signoff.csv`; since
 slack fails, they were taken out again, and the record row stays pending.
 All 40 scan chains shift and the layout checks pass (SLVT 14.30%). Flat
-timing of run 30's layout closes every tile hop at SS and FF in both modes,
-with a flat skew of 85.9 ps at SS (54.7 ps at FF). `runs/cluster-30-eco-round2.rst`
+timing closes every tile hop at SS and FF in both modes, with a flat skew
+of 85.9 ps at SS (54.7 ps at FF); the whole design passes in shift mode and
+at FF, and at SS in func mode misses setup by 53.8 ps on 10 scan port
+paths into tile (3,0)'s chains. `runs/cluster-30-eco-round2.rst`
 has the details.
 
 The first ECO round repairs on estimates for every net that it changes and
@@ -120,10 +122,10 @@ routed tile's is `doc/tile_layout.png`.
 | cluster hold at FF | 0 ps | +4.5 ps (+9.8 ps at TT, +19.2 ps at SS; both modes). Run 29: -10.9 ps at FF, -0.6 ps at TT; run 22: -5.5 ps; frozen design, run 20: -0.7 ps | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
 | cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | cf9862f, cluster-32; fb7f5ea, cluster-20 |
 | cluster global route | no overflow | none (10% derating), and none in either ECO round's global route | fb7f5ea, cluster-20; d5f767d, cluster-28; 625f6b4, cluster-30 |
-| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -53.8 ps (17 endpoints, worst `scan_in[28]` into tile (3,0)'s chain) | 625f6b4, cluster-30, `scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | 625f6b4, cluster-30, `scripts/flat_timing.sh SS shift` and `FF shift` |
+| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -53.8 ps (10 endpoints, worst `scan_in[28]` into tile (3,0)'s chain; run 30: 17) | cf9862f, cluster-32, `scripts/flat_timing.sh SS func` and `FF func` |
+| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | cf9862f, cluster-32, `scripts/flat_timing.sh SS shift` and `FF shift` |
 | scan chains of the cluster | every chain shifts | 40 of 40 pass | cf9862f, cluster-32, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | 625f6b4, cluster-30, `scripts/flat_timing.sh SS func` and `FF func` |
+| compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | cf9862f, cluster-32, `scripts/flat_timing.sh SS func` and `FF func` |
 | cluster port-register skew | 44 ps (5%) | 31.7 ps at SS (`u_output.fprime_count[4]`), none of 339 over | cf9862f, cluster-32 |
 | cluster clock slew at TT | 60 ps | 51.5 ps, none of 6,554 clock pins over | cf9862f, cluster-32 |
 | cluster slew and capacitance | Liberty's limits | met at every corner (worst slew 0.312 ns of 0.32 ns at SS; worst load 19.85 fF of 23.04 fF). Run 29: 30 slew misses at SS; run 22: 41; frozen design, run 20: 80 | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
@@ -141,7 +143,7 @@ threshold swaps) or on the earlier runs that the table names, from `signoff
 run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at commit
 fb7f5ea), or from the project's scripts and the flow's reports where the
 table says so. Flat timing, the scan shift simulation and the layout checks
-ran on run 32's sign-off folder and layout, flat timing so far on run 30's.
+ran on run 32's sign-off folder and layout.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 29,000 logic cells of spine) is well above the planned
