@@ -216,10 +216,13 @@ $(CLUSTER_ECO_RESULTS)/6_1_fill.odb: $(CLUSTER_ECO_STAMPS)/swap $(CLUSTER_ECO_RE
 	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_5_eco2 CLUSTER_SWAP_OUTPUT=6_1_fill \
 	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_apply.tcl RUN_LOG_NAME_STEM=5_7_vt_apply
 
+# The threshold swaps may take capture clock buffers to RVT, whose layouts the merge takes from the
+# kit's RVT GDS beside the tile's.
+CLUSTER_RVT_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
 $(CLUSTER_ECO_RESULTS)/6_final.gds: $(CLUSTER_ECO_STAMPS)/final $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
 	$(CLUSTER_ECO_BACKEND) do-6_final.sdc
 	$(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
-	$(CLUSTER_ECO_BACKEND) do-gds
+	$(CLUSTER_ECO_BACKEND) 'ADDITIONAL_GDS=$(CLUSTER_TILE_GDS) $(CLUSTER_RVT_GDS)' do-gds
 
 # layout picture for the documents
 cluster-picture: $(CLUSTER_RESULTS)/6_final.gds

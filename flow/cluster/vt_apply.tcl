@@ -6,7 +6,7 @@
 # the swaps on an extracted copy and writes them out (vt_swaps.txt in the
 # objects folder), and this session loads the routed layout again, swaps the
 # masters and writes it without extracting. Each swap must keep the cell's
-# master but for its flavour (_L or _SL), or the stage stops.
+# master but for its flavour (_L, _SL or _R), or the stage stops.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {CLUSTER_SWAP_INPUT CLUSTER_SWAP_OUTPUT} {
@@ -17,6 +17,10 @@ foreach name {CLUSTER_SWAP_INPUT CLUSTER_SWAP_OUTPUT} {
 load_design $::env(CLUSTER_SWAP_INPUT).odb $::env(CLUSTER_SWAP_INPUT).sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
+# the kit's RVT masters, for capture clock cells that vt_swap.tcl took to RVT
+if {[$db findMaster BUFx4_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 
 set path $::env(OBJECTS_DIR)/vt_swaps.txt
 if {![file exists $path]} {
@@ -44,7 +48,7 @@ foreach line $lines {
     utl::error FLW 865 "vt apply: no instance $inst_name or no master $master_name"
   }
   set old [[$inst getMaster] getName]
-  set pattern {_ASAP7_75t_(L|SL)$}
+  set pattern {_ASAP7_75t_(L|SL|R)$}
   if {![regexp $pattern $old] || ![regexp $pattern $master_name]
       || [regsub $pattern $old {}] ne [regsub $pattern $master_name {}]} {
     utl::error FLW 866 "vt apply: $inst_name would go from $old to $master_name, not a flavour of it"

@@ -5,8 +5,8 @@
 # layout in the results folder) and writes the swaps to vt_swaps.txt in the
 # objects folder; vt_apply.tcl puts them on the layout and writes
 # CLUSTER_SWAP_OUTPUT with its SDC.
-# An ASAP7 cell's LVT (_L) and SLVT (_SL) flavours have the same size, pins
-# and obstructions and differ only in their implant layers, so swapping one
+# An ASAP7 cell's RVT (_R), LVT (_L) and SLVT (_SL) flavours have the same
+# size, pins and obstructions and differ only in their implant layers, so swapping one
 # for the other changes no wire, and the extracted parasitics stay those of
 # the layout. The post-route ECO (eco.tcl) repairs on the parasitics of the
 # layout that it starts from and then routes every net again, which moves
@@ -23,7 +23,9 @@
 #   takes a cell's hold slack below the hold margin; and on each path that
 #   still misses setup, its two registers and the clock cells that only its
 #   launch passes go to SLVT, each kept only if the whole design gains (see
-#   the setup rounds below);
+#   the setup rounds below); and on each path still under the margin, the
+#   LVT clock buffers that clock its capturing instance alone go to RVT,
+#   each kept on the same terms;
 # - the SLVT cells of each path that misses hold by less than
 #   CLUSTER_SWAP_HOLD_MARGIN ps go to LVT, one at a time, and a swap is
 #   undone if it takes the cell's own setup slack below the setup margin.
@@ -37,7 +39,26 @@ foreach name {CLUSTER_SWAP_INPUT CLUSTER_SWAP_OUTPUT} {
     utl::error FLW 850 "vt swap: $name is not set"
   }
 }
-load_design $::env(CLUSTER_SWAP_INPUT).odb $::env(CLUSTER_SWAP_INPUT).sdc
+# The layout without the SDC that the earlier stage wrote: that SDC names the
+# port budgets' reference register as the clock tree synthesis chose it
+# (the register nearest the mean clock arrival then), and two ECO rounds
+# have moved the arrivals since. Run cluster-32's sign-off measured the
+# port budgets from u_output.g_row[0].g_component[4].component_q[29] at
+# 674.6 ps at SS, this stage from the written SDC's
+# u_output.g_atom[8].position_q[58] at 666.5 ps, so scan_in[28] read +3.9 ps
+# here and -4.2 ps in sign-off. The committed SDC is sourced below, after
+# the extraction, as sign-off does.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(CLUSTER_SWAP_INPUT).odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_port.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
@@ -48,12 +69,31 @@ foreach {name value} {CLUSTER_SWAP_SETUP_MARGIN 5 CLUSTER_SWAP_HOLD_MARGIN 3} {
     set ::env($name) $value
   }
 }
+# in seconds, as the timer's own commands (sta::worst_slack_cmd) give slack
 set setup_margin [expr {$::env(CLUSTER_SWAP_SETUP_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(CLUSTER_SWAP_HOLD_MARGIN) * 1e-12}]
+# and in the session's time unit (ps), which find_timing_paths -slack_max
+# takes and get_property gives; until run cluster-33 this stage passed the
+# margins in seconds there too, so both stood at 0 in effect
+set setup_margin_ui [sta::time_sta_ui $setup_margin]
+set hold_margin_ui [sta::time_sta_ui $hold_margin]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spef $::env(OBJECTS_DIR)/vt_swap.spef
+
+# RVT buffers and inverters for the capture clocks (see the setup rounds).
+# The flow reads RVT Liberty views of the buffers for the ports' drivers but
+# not the RVT LEF, so it marks those cells don't-use (ORD-2056, and
+# *_ASAP7_75t_R in DONT_USE_CELLS); their masters come from the kit's RVT
+# LEF here, and only this step uses them.
+set rvt_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[$db findMaster BUFx4_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $rvt_lef
+}
+if {[$db findMaster BUFx4_ASAP7_75t_R] eq "NULL"} {
+  utl::error FLW 870 "vt swap: no RVT masters from $rvt_lef"
+}
 
 # After swaps the timer's incremental worst slack can be stale (it read
 # -1281.8 ps where every path read -52.8 ps on run 20's layout), so each
@@ -88,6 +128,22 @@ proc flavour {inst from to} {
   return $master
 }
 
+# The RVT master of an LVT buffer or inverter of a clock tree, or "" if
+# there is none with a Liberty view; the don't-use pattern of RVT cells is
+# the flow's, for want of their LEF masters, which this stage reads.
+proc rvt_flavour {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|HB)} $name] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} other]} {
+    return ""
+  }
+  set master [$db findMaster $other]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$other]] == 0} {
+    return ""
+  }
+  return $master
+}
+
 # an instance as placed and connected, its master without the flavour
 proc inst_signature {inst} {
   set pins {}
@@ -98,7 +154,7 @@ proc inst_signature {inst} {
   return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [lsort $pins]"
 }
 proc flat_signature {inst} {
-  return [regsub {_ASAP7_75t_(L|SL)\M} [inst_signature $inst] {_ASAP7_75t}]
+  return [regsub {_ASAP7_75t_(L|SL|R)\M} [inst_signature $inst] {_ASAP7_75t}]
 }
 set signature [dict create]
 set flat [dict create]
@@ -149,11 +205,30 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The committed SDC on the extracted layout, with the tree built, so that the
+# port budgets count from the register nearest today's mean arrival. With
+# both corners loaded, that is the register nearest the mean at both, where
+# sign-off, one corner to a session, takes the nearest at each; the
+# reference's distance from each corner's mean is logged.
+set ::clock_tree_built 1
+source $::env(CLUSTER_SDC_FILE)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  # arrivals as of the whole SDC
+  sta::worst_slack_cmd max
+  set offsets {}
+  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+  dict for {corner arrival} [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock] {
+    lappend offsets [format "%s %.1f ps from the mean" $corner \
+      [expr {[sta::time_sta_ui $arrival] - [mean_clock_arrival $clock $corner]}]]
+  }
+  utl::info FLW 869 "vt swap: port budgets of $clock count from $label ([join $offsets {, }])"
+}
 report_slack routed
 
 # the worst setup (max) or hold (min) slack through an instance's outputs
 proc inst_slack {inst min_max} {
-  set worst 1.0
+  set worst 1e30
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$min_max]
@@ -198,7 +273,7 @@ foreach line [split $text \n] {
     set before [inst_slack $inst min]
     swap $inst $master "slew at $pin_name"
     set after [inst_slack $inst min]
-    if {$after < $hold_margin && $after < $before} {
+    if {$after < $hold_margin_ui && $after < $before} {
       swap $inst $old "undone: hold"
     } else {
       incr slew_swaps
@@ -263,6 +338,40 @@ proc clock_cells {inst} {
   }
   return $cells
 }
+# The clock cells that time the instance alone: from its clock pin up, each
+# buffer, inverter or gate whose output has no other load.
+proc own_clock_cells {inst} {
+  set own {}
+  foreach cell [clock_cells $inst] {
+    set loads -1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    lappend own $cell
+  }
+  return $own
+}
+# the sum of each endpoint's setup slack under the margin, less the margin
+proc margin_tns {} {
+  global setup_margin_ui
+  set sum 0.0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $setup_margin_ui] {
+    set sum [expr {$sum + [get_property $path_end slack] - $setup_margin_ui}]
+  }
+  return [sta::time_ui_sta $sum]
+}
 proc design_figures {} {
   sta::find_timing -full_update
   return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -271,13 +380,15 @@ proc design_figures {} {
 set setup_swaps 0
 set clock_swaps 0
 set clock_tries 0
+set capture_swaps 0
+set capture_tries 0
 set refused [dict create]
 for {set round 0} {$round < 50} {incr round} {
   # (a swap leaves the path objects stale, so they are read first)
   sta::find_timing -full_update
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $setup_margin -sort_by_slack] {
+      -slack_max $setup_margin_ui -sort_by_slack] {
     lappend paths [get_full_name [get_property $path_end startpoint]]>[get_full_name [get_property $path_end endpoint]] \
       [path_insts $path_end]
   }
@@ -302,7 +413,7 @@ for {set round 0} {$round < 50} {incr round} {
     foreach item $done {
       lassign $item inst master before
       set after [inst_slack $inst min]
-      if {$after < $hold_margin && $after < $before} {
+      if {$after < $hold_margin_ui && $after < $before} {
         swap $inst $master "undone: hold"
         dict set refused [$inst getName] 1
       } else {
@@ -364,13 +475,63 @@ for {set round 0} {$round < 50} {incr round} {
       incr progress
     }
   }
+
+  # Capture clocks: on each path still under the setup margin, the LVT
+  # buffers and inverters that clock its capturing instance alone go to RVT,
+  # nearest the instance first, so that the capture comes later. This is
+  # the one step for a path that starts at a port (whose launch is the port
+  # budget's reference register) into a tile whose data cells are SLVT
+  # already (run cluster-32: scan_in[28] into tile (3,0), -4.2 ps). A later
+  # capture takes time from the paths that the instance launches and gives
+  # it to the hold checks at its inputs, so each swap is kept only if the
+  # worst setup slack does not fall, the sum of slack under the margin
+  # rises, no hold slack falls below the hold margin where it was not
+  # already, and no slew violation is added.
+  sta::find_timing -full_update
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_margin_ui -sort_by_slack] {
+    set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$end eq "NULL"} {
+      continue
+    }
+    foreach cell [own_clock_cells [$end getInst]] {
+      if {![dict exists $clock_tried [$cell getName]]} {
+        dict set clock_tried [$cell getName] 1
+        lappend candidates [list $cell "capture at [get_full_name [get_property $path_end endpoint]]"]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate cell reason
+    set master [rvt_flavour $cell]
+    if {$master eq ""} {
+      continue
+    }
+    incr capture_tries
+    lassign [design_figures] setup tns hold slews
+    set under [margin_tns]
+    set old [$cell getMaster]
+    swap $cell $master $reason
+    lassign [design_figures] setup_after tns_after hold_after slews_after
+    set under_after [margin_tns]
+    if {$setup_after < $setup || $under_after <= $under || ($hold_after < $hold_margin && $hold_after < $hold)
+        || $slews_after > $slews} {
+      swap $cell $old [format "undone: setup %.1f ps, %.1f ps under the margin, hold %.1f ps, %d slew violations" \
+        [expr {$setup_after * 1e12}] [expr {$under_after * 1e12}] [expr {$hold_after * 1e12}] $slews_after]
+    } else {
+      incr capture_swaps
+      incr progress
+    }
+  }
   report_slack "setup round $round"
   if {$progress == 0} {
     break
   }
 }
 utl::info FLW 849 "vt swap: $setup_swaps data path cells swapped; $clock_tries launch clock cells tried, $clock_swaps swapped"
-report_slack "setup swapped ($setup_swaps, $clock_swaps)"
+utl::info FLW 871 "vt swap: $capture_tries capture clock cells tried, $capture_swaps swapped to RVT"
+report_slack "setup swapped ($setup_swaps, $clock_swaps, $capture_swaps)"
 
 # hold: SLVT cells of failing paths back to LVT, one at a time; a swap is
 # undone if it takes the cell's setup slack below the margin (or lower,
@@ -379,7 +540,7 @@ set hold_swaps 0
 sta::find_timing -full_update
 set paths {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $hold_margin -sort_by_slack] {
+    -slack_max $hold_margin_ui -sort_by_slack] {
   lappend paths [get_full_name [get_property $path_end endpoint]] [path_insts $path_end]
 }
 foreach {endpoint insts} $paths {
@@ -388,7 +549,7 @@ foreach {endpoint insts} $paths {
     if {[llength $pin] == 0} {
       set pin [get_ports $endpoint]
     }
-    if {[get_property $pin slack_min] >= $hold_margin} {
+    if {[get_property $pin slack_min] >= $hold_margin_ui} {
       break
     }
     set master [flavour $inst SL L]
@@ -399,7 +560,7 @@ foreach {endpoint insts} $paths {
     set before [inst_slack $inst max]
     swap $inst $master "hold at $endpoint"
     set after [inst_slack $inst max]
-    if {$after < $setup_margin && $after < $before} {
+    if {$after < $setup_margin_ui && $after < $before} {
       swap $inst $old "undone: setup"
     } else {
       incr hold_swaps
