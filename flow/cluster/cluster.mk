@@ -15,7 +15,8 @@ CLUSTER_VIEWS = $(CLUSTER_TILE_VIEWS)/eam_tile.lef $(CLUSTER_TILE_VIEWS)/eam_til
                 $(CLUSTER_TILE_VIEWS)/eam_tile_fast.lib
 
 # The platform assigns DONT_USE_CELLS outright, so it goes on make's command line. DFFHQx4 has no
-# scan twin and RVT serves only as the ports' outside driver. SLVT is open to synthesis, which put 10%
+# scan twin and RVT serves only as the ports' outside driver and, taken there by the threshold swaps
+# alone (vt_swap.tcl), as a capture clock's delay. SLVT is open to synthesis, which put 10%
 # of the cells there and met the clock before placement, where LVT alone was 46 ps short.
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
@@ -185,7 +186,7 @@ $(CLUSTER_ECO_STAMPS)/swap: $(CLUSTER_ECO_STAMPS)/eco2 CLUSTER_FORCE
 	    flow/cluster/vt_swap.tcl flow/cluster/vt_apply.tcl flow/cluster/clock_port.tcl flow/cluster/layer_rc.tcl
 
 $(CLUSTER_ECO_STAMPS)/final: $(CLUSTER_ECO_STAMPS)/swap CLUSTER_FORCE
-	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) \
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< $(CLUSTER_TILE_GDS) flow/cluster/cluster.mk \
 	    flow/cluster/layer_rc.tcl flow/cluster/final_report.tcl flow/cluster/final_figures.tcl
 
 # The ECO's first round writes 6_1_fill.odb, which is kept as 5_4_eco.odb; the second round reads it
@@ -216,13 +217,13 @@ $(CLUSTER_ECO_RESULTS)/6_1_fill.odb: $(CLUSTER_ECO_STAMPS)/swap $(CLUSTER_ECO_RE
 	$(CLUSTER_ECO_BACKEND) CLUSTER_SWAP_INPUT=5_5_eco2 CLUSTER_SWAP_OUTPUT=6_1_fill \
 	    run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/vt_apply.tcl RUN_LOG_NAME_STEM=5_7_vt_apply
 
-# The threshold swaps may take capture clock buffers to RVT, whose layouts the merge takes from the
-# kit's RVT GDS beside the tile's.
-CLUSTER_RVT_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+# The threshold swaps may take capture clock buffers to RVT. The merge reads the kit's RVT LEF and GDS
+# as the platform adds those of each flavour that ASAP7_USE_VT names: without the LEF, KLayout placed
+# a flipped RVT buffer one row off (run cluster-33's LVS).
 $(CLUSTER_ECO_RESULTS)/6_final.gds: $(CLUSTER_ECO_STAMPS)/final $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
 	$(CLUSTER_ECO_BACKEND) do-6_final.sdc
 	$(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
-	$(CLUSTER_ECO_BACKEND) 'ADDITIONAL_GDS=$(CLUSTER_TILE_GDS) $(CLUSTER_RVT_GDS)' do-gds
+	$(CLUSTER_ECO_BACKEND) 'ASAP7_USE_VT=LVT SLVT RVT' do-gds
 
 # layout picture for the documents
 cluster-picture: $(CLUSTER_RESULTS)/6_final.gds
