@@ -40,3 +40,5 @@ cluster-29,cluster,0840667,final,-37.2,-193,-10.9,0,0,6048,run 28 routed ECO thr
 cluster-30,cluster,625f6b4,final,-28.2,-127,4.5,0,0,6108,second ECO round (eco_round2.tcl) on run 28's routed ECO: port clock gates' SE on a buffer of their own; slew repair at 20%; useful skew on 18 registers; 406 hold buffers; +7.4 ps setup and +10.0 ps hold before routing; 45458 nets on their old guides; no global route overflow; routes clean in 23 passes (2 h 7 min); -31.5 ps routed; 23 threshold swaps; full sign-off of cluster_eco FAIL (slack) 28 passed; electrical and hold pass at every corner; setup -28.2 ps at SS on 8 endpoints (embedding second step); the round's script stopped after writing its layout on a path report (dropped in 70d6f02) and make resumed from its outputs
 cluster-31,cluster,4fa9305,swap,-11.1,-22,4.3,0,0,,run 30's second-round layout through the threshold swaps in rounds with launch clock cells (41 data path cells and 5 clock cells); figures at the ECO's extraction; its sign-off was stopped once a later version of the stage read better
 cluster-32,cluster,cf9862f,final,-4.2,-4,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the failing paths' registers and launch clock cells kept where the whole design gains (30 data path cells and 10 registers or clock cells); +0.8 ps setup and +4.3 ps hold at the ECO's extraction; full sign-off of cluster_eco FAIL (slack) 29 passed; electrical and hold pass at every corner; setup -4.2 ps at SS on one endpoint (scan_in[28] into tile (3,0) scan_in[4]); a first attempt at be11fd7 stopped in vt_apply.tcl on an escaped instance name
+cluster-33,cluster,b178bf0,final,4.5,0,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the committed SDC sourced after extraction (port budgets from the register nearest today's mean; the written SDC's reference was 8.1 ps early at SS) and the margins in the timer's unit; 46 data path cells and 10 registers or launch clock cells to SLVT and tile (3,0)'s two own clock buffers to RVT; +4.5 ps setup and +4.5 ps hold at the stage's extraction; sign-off --only slack/electrical/clocks: all pass (setup +4.5 ps, hold +4.5 ps); full sign-off stopped after LVS failed on an RVT buffer that the merge placed one row off without the RVT LEF
+cluster-34,cluster,fa4a0ff,final,4.5,0,4.5,0,0,6108,run 33's layout merged to GDS with the kit's RVT LEF and GDS (ASAP7_USE_VT for the merge); full sign-off of cluster_eco with --record: SIGNOFF PASS (30 passed; antenna/rebuilt/faults/record n/a); record row written to runs/signoff.csv

@@ -1,4 +1,18 @@
 name,figure,value
+cluster_eco,bench_step_cycles,2137
+cluster_eco,cell_area_um2,6108
+cluster_eco,core_area_um2,190953
+cluster_eco,die_area_um2,192233
+cluster_eco,excepted_endpoints,2836
+cluster_eco,exceptions,7
+cluster_eco,hold_slack_ns,0.00453
+cluster_eco,max_delays_ns,10.889
+cluster_eco,period_ns,0.889
+cluster_eco,power_mw,88.338
+cluster_eco,setup_slack_ns,0.004454
+cluster_eco,synth_cells,30814
+cluster_eco,timed_endpoints,35990
+cluster_eco,wire_length_um,477235
 tile,bench_step_cycles,2137
 tile,cell_area_um2,7524.21
 tile,core_area_um2,12113.1

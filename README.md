@@ -12,14 +12,18 @@ clock. The atom tile (`eam_tile`) is hardened once and placed in every tile
 position of the cluster (`eam_cluster`), which holds the spine, the six SRAMs
 and a four-row, three-column tile array.
 
-![routed cluster, run cluster-32, 526.61 x 365.04 um](doc/cluster_layout.png)
+![routed cluster, run cluster-34, 526.61 x 365.04 um](doc/cluster_layout.png)
 
 ## Status
 
-Not signed off. The tile is signed off: its full `signoff run` says SIGNOFF
-PASS (run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
+Both levels are signed off. The tile's full `signoff run` says SIGNOFF PASS
+(run tile-09, commit bcdd2ad) and `runs/signoff.csv` holds its record;
 rebuilt from an empty build folder by `make signoff` (run tile-10, commit
-e7eb5ec) it passes again with every record figure equal.
+e7eb5ec) it passes again with every record figure equal. The cluster, as the
+RTL ECOs below leave it, says SIGNOFF PASS in its full `signoff run
+signoff/cluster_eco.toml --record` (run cluster-34, commit fa4a0ff), and
+`runs/signoff.csv` holds its record. The project's own flat timing of the
+whole cluster still fails on scan port paths (see Open).
 
 The RTL is frozen at commit 8e5c5dc, and `rtl/` keeps it. Two changes
 followed the freeze as ECOs. `eco/absent_slots.patch` generates the output
@@ -43,34 +47,41 @@ adds useful skew within the flat and port skew limits, repairs slew, setup
 net has its extracted network: it gives the port registers' clock gates a
 scan enable buffer of their own, repairs slew (20% margins), setup and hold,
 and routes again with every net whose pins did not change on its old guides.
-The last stage swaps cells between LVT and SLVT on the routed layout
-(`flow/cluster/vt_swap.tcl` decides on the extracted layout,
+The last stage swaps cells between threshold flavours on the routed layout
+(`flow/cluster/vt_swap.tcl` decides on the extracted layout, with the
+committed SDC sourced after extraction as sign-off does;
 `flow/cluster/vt_apply.tcl` puts the swaps on the routed one): data cells of
-failing paths, and the failing paths' registers and the clock cells of their
-launch alone, each of those kept only where the whole design gains.
+paths under a 5 ps setup margin go from LVT to SLVT, and the failing paths'
+registers and the clock cells of their launch alone go to SLVT and the LVT
+clock buffers of their capturing instance alone to RVT, each of those kept
+only where the whole design gains. The flavours share size, pins and
+obstructions, so no wire changes.
 `signoff/cluster_eco.toml` signs
 the result off against the patched RTL, with a `[frozen]` table (ports,
 pins, pin order and outline unchanged from the frozen design's routed
 layout).
 
-Run cluster-32 (commit cf9862f, `make cluster-eco-final`; its first ECO
+Run cluster-34 (commit fa4a0ff, `make cluster-eco-final`; its first ECO
 round is run 28's, commit d5f767d, on run 20's routed layout of the frozen
-RTL, its second round run 30's, commit 625f6b4) ends its full `signoff run
-signoff/cluster_eco.toml` in SIGNOFF FAIL with 29 checks passed, among them
-equivalence to the patched RTL, gate simulation, frozen, routing, DRC, LVS,
-IR drop, clocks, electrical (no slew or capacitance miss at any corner) and
-levels; hold passes at every corner in both modes. Slack fails on one
-endpoint: setup at SS in func mode misses by 4.2 ps from `scan_in[28]` into
-tile (3,0)'s scan input 4, a scan port timed in func mode against its
-355 ps budget (shift mode passes), whose port drives 22.5 fF to its first
-buffer. Its `--record` run wrote the figures to `runs/signoff.csv`; since
-slack fails, they were taken out again, and the record row stays pending.
-All 40 scan chains shift and the layout checks pass (SLVT 14.30%). Flat
-timing closes every tile hop at SS and FF in both modes, with a flat skew
-of 85.9 ps at SS (54.7 ps at FF); the whole design passes in shift mode and
-at FF, and at SS in func mode misses setup by 53.8 ps on 10 scan port
-paths into tile (3,0)'s chains. `runs/cluster-30-eco-round2.rst`
-has the details.
+RTL, its second round run 30's, commit 625f6b4, its threshold swaps run
+33's, commit b178bf0) passes its full `signoff run
+signoff/cluster_eco.toml --record` with 30 checks passed and four not
+applicable (antenna: the kit has no rules; rebuilt, faults: none listed;
+record: written). Setup is +4.5 ps at SS (the embedding evaluator's second
+step), hold +4.5 ps at FF, in both modes; electrical, clocks, IR drop, DRC,
+LVS, routing, equivalence and gate simulation pass. Run 32 had missed setup
+by 4.2 ps on `scan_in[28]` into tile (3,0): the swap stage read the SDC
+that clock tree synthesis wrote, whose port budgets count from the register
+that was nearest the mean clock arrival then, 8.1 ps earlier than sign-off's
+reference on today's layout, and its setup and hold margins had stood at 0
+through a unit error. Run 33 fixed both and delayed tile (3,0)'s clock by
+its two own buffers in RVT; its LVS failed on one of them, which the merge
+placed one row off without the RVT LEF, and run 34 merges with it.
+`runs/cluster-33-port-reference.rst` has the details. All 40 scan chains
+shift and the layout checks pass (SLVT 14.34%). Flat timing (run 33's
+layout, which run 34 keeps) closes every tile hop at SS and FF, with a flat
+skew of 85.9 ps at SS and 54.7 ps at FF; the whole design misses setup at
+SS in func mode by 38.4 ps on 12 scan port paths into tile (3,0)'s chains.
 
 The first ECO round repairs on estimates for every net that it changes and
 then routes every net again: run 28 read +18.4 ps of setup and +10.0 ps of
@@ -82,9 +93,8 @@ to +5.0 ps); its setup misses were the embedding evaluator's second step,
 whose repaired nets routed longer than estimated and whose launching clock
 arrived 71 ps after the capturing one. Threshold swaps of those paths' data
 cells took setup to -28.2 ps (run 30's sign-off, 8 endpoints); the swaps of
-their registers and launch clock cells closed them (+0.8 ps at the ECO's
-extraction, run 32), and sign-off then reads the scan port's path above,
-which the ECO's own timing put above 0. Detailed routing with the untouched
+their registers and launch clock cells closed them (run 32), and the
+capture clock swap closed the scan port's path (run 33). Detailed routing with the untouched
 nets' wires kept fails (656,750 violations in its first pass, run 28's
 record), so each round routes every net again, each unchanged net on its
 old guides (2 h 7 min of detailed routing in runs 28 and 30).
@@ -96,7 +106,7 @@ by 60.8 ps, 30 of its 44 misses from `fab_out_ready`. The frozen design's
 own layout (run cluster-20, flow at commit fb7f5ea) misses setup at SS by
 76.7 ps, hold at FF by 0.7 ps and has 80 slew misses and the 281
 unconstrained scan inputs; `signoff/pending` keeps its rows under `cluster:`
-and the ECO's under `cluster_eco:`. The picture at the top is run 32's
+and the ECO's under `cluster_eco:`. The picture at the top is run 34's
 routed cluster (`scripts/layout_picture.py --top-layer M7` on its GDS); the
 routed tile's is `doc/tile_layout.png`.
 
@@ -114,36 +124,37 @@ routed tile's is `doc/tile_layout.png`.
 | tile routing layers | M6 | M2 to M6 | bcdd2ad, tile-09 |
 | tile cells | 22,000 estimated, 66,000 checked | 54,714 logic cells | bcdd2ad, tile-09 |
 | tile mutants, coverage | 85% and 70%; 90% | 100% and 95%; 100% of lines and branches | bcdd2ad, tile-09 |
-| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | cf9862f, cluster-32 (full sign-off of the ECO, patched RTL) |
-| channels | at most 10 um | 6.05 to 9.67 um | cf9862f, cluster-32, `make check-layout-cluster` |
-| cluster SLVT share | at most 25% | 14.30% routed (6,219 of 43,478 cells, 40 of them swapped after routing) | cf9862f, cluster-32, `make check-layout-cluster` |
-| cluster setup at SS | 0 ps | -4.2 ps (1 endpoint: `scan_in[28]` into tile (3,0)'s `scan_in[4]`, a scan port timed in func mode; shift mode passes). Run 30 (second ECO round, before the swaps of registers and launch clocks): -28.2 ps (8 endpoints, worst `u_embedding.u_step_second.high_q[25]`); run 29 (first round only): -37.2 ps; run 22 (before the port gates): -60.8 ps; frozen design, run 20: -76.7 ps | cf9862f, cluster-32 (full sign-off); 625f6b4, cluster-30; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster output setup at SS | 0 ps | +29.8 ps | cf9862f, cluster-32 |
-| cluster hold at FF | 0 ps | +4.5 ps (+9.8 ps at TT, +19.2 ps at SS; both modes). Run 29: -10.9 ps at FF, -0.6 ps at TT; run 22: -5.5 ps; frozen design, run 20: -0.7 ps | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | cf9862f, cluster-32; fb7f5ea, cluster-20 |
+| cluster mutants, coverage | 85% and 70%; 90% | 29 of 30 and 19 of 20; 100% of lines and branches | fa4a0ff, cluster-34 (full sign-off of the ECO, patched RTL) |
+| channels | at most 10 um | 6.05 to 9.67 um | fa4a0ff, cluster-34, `make check-layout-cluster` |
+| cluster SLVT share | at most 25% | 14.34% routed (6,235 of 43,478 cells, 56 of them swapped after routing; two clock buffers swapped to RVT) | fa4a0ff, cluster-34, `make check-layout-cluster` |
+| cluster setup at SS | 0 ps | +4.5 ps (`u_embedding.h2_q[22]` into `u_step_second.high_q[25]`; +112.6 ps at TT and +158.3 ps at FF, both output paths; shift mode +4.9 ns). Run 32 (before the capture clock swap and the swap stage's reference fix): -4.2 ps (1 endpoint: `scan_in[28]` into tile (3,0)'s `scan_in[4]`); run 30 (second ECO round, before the swaps of registers and launch clocks): -28.2 ps; run 29 (first round only): -37.2 ps; run 22 (before the port gates): -60.8 ps; frozen design, run 20: -76.7 ps | fa4a0ff, cluster-34 (full sign-off); cf9862f, cluster-32; 625f6b4, cluster-30; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster output setup at SS | 0 ps | +29.8 ps | fa4a0ff, cluster-34 |
+| cluster hold at FF | 0 ps | +4.5 ps (+9.8 ps at TT, +19.2 ps at SS; both modes). Run 29: -10.9 ps at FF, -0.6 ps at TT; run 22: -5.5 ps; frozen design, run 20: -0.7 ps | fa4a0ff, cluster-34; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | fa4a0ff, cluster-34; fb7f5ea, cluster-20 |
 | cluster global route | no overflow | none (10% derating), and none in either ECO round's global route | fb7f5ea, cluster-20; d5f767d, cluster-28; 625f6b4, cluster-30 |
-| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -53.8 ps (10 endpoints, worst `scan_in[28]` into tile (3,0)'s chain; run 30: 17) | cf9862f, cluster-32, `scripts/flat_timing.sh SS func` and `FF func` |
+| every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -38.4 ps (12 endpoints, worst `scan_in[28]` into tile (3,0)'s chain; run 32: -53.8 ps on 10) | b178bf0, cluster-33 (the layout that run 34 keeps), `scripts/flat_timing.sh SS func` and `FF func` |
 | every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | cf9862f, cluster-32, `scripts/flat_timing.sh SS shift` and `FF shift` |
-| scan chains of the cluster | every chain shifts | 40 of 40 pass | cf9862f, cluster-32, `scripts/scan_shift.py --level cluster` |
-| compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | cf9862f, cluster-32, `scripts/flat_timing.sh SS func` and `FF func` |
-| cluster port-register skew | 44 ps (5%) | 31.7 ps at SS (`u_output.fprime_count[4]`), none of 339 over | cf9862f, cluster-32 |
-| cluster clock slew at TT | 60 ps | 51.5 ps, none of 6,554 clock pins over | cf9862f, cluster-32 |
-| cluster slew and capacitance | Liberty's limits | met at every corner (worst slew 0.312 ns of 0.32 ns at SS; worst load 19.85 fF of 23.04 fF). Run 29: 30 slew misses at SS; run 22: 41; frozen design, run 20: 80 | cf9862f, cluster-32; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
-| cluster power, workload at TT | reported | 88.3 mW (78.0 mW of it in the tiles' and SRAMs' views) | cf9862f, cluster-32 |
-| cluster IR drop (static) | 2.0% | 1.13% VDD, 0.97% VSS | cf9862f, cluster-32 |
-| cluster DRC, LVS | clean | clean | cf9862f, cluster-32 |
-| cluster routing layers | M7 | M2 to M7, no router violation (the second round's routing clean after 23 passes) | cf9862f, cluster-32; 625f6b4, cluster-30 |
-| cluster cells | 24,000 estimated, 36,000 checked | 29,212 logic cells (size check passes; 484 registers of absent slots removed) | cf9862f, cluster-32 |
+| scan chains of the cluster | every chain shifts | 40 of 40 pass | fa4a0ff, cluster-34, `scripts/scan_shift.py --level cluster` |
+| compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | b178bf0, cluster-33 (the layout that run 34 keeps), `scripts/flat_timing.sh SS func` and `FF func` |
+| cluster port-register skew | 44 ps (5%) | 31.7 ps at SS (`u_output.fprime_count[4]`), none of 339 over | fa4a0ff, cluster-34 |
+| cluster clock slew at TT | 60 ps | 51.5 ps, none of 6,554 clock pins over | fa4a0ff, cluster-34 |
+| cluster slew and capacitance | Liberty's limits | met at every corner (worst slew 0.312 ns of 0.32 ns at SS; worst load 19.85 fF of 23.04 fF). Run 29: 30 slew misses at SS; run 22: 41; frozen design, run 20: 80 | fa4a0ff, cluster-34; 0840667, cluster-29; c8609ed, cluster-22; fb7f5ea, cluster-20 |
+| cluster power, workload at TT | reported | 88.3 mW (78.0 mW of it in the tiles' and SRAMs' views) | fa4a0ff, cluster-34 |
+| cluster IR drop (static) | 2.0% | 1.13% VDD, 0.97% VSS | fa4a0ff, cluster-34 |
+| cluster DRC, LVS | clean | clean (run 33: LVS failed on an RVT buffer merged without its LEF) | fa4a0ff, cluster-34; b178bf0, cluster-33 |
+| cluster routing layers | M7 | M2 to M7, no router violation (the second round's routing clean after 23 passes) | fa4a0ff, cluster-34; 625f6b4, cluster-30 |
+| cluster cells | 24,000 estimated, 36,000 checked | 29,212 logic cells (size check passes; 484 registers of absent slots removed) | fa4a0ff, cluster-34 |
 
 The tile figures come from `signoff run signoff/tile.toml` on the routed
 tile, the cluster figures from `signoff run signoff/cluster_eco.toml` on run
-cluster-32 (commit cf9862f: the second ECO round of run 30, commit 625f6b4,
+cluster-34 (commit fa4a0ff: the second ECO round of run 30, commit 625f6b4,
 on run 28's first round, commit d5f767d, on run 20's layout, then the
-threshold swaps) or on the earlier runs that the table names, from `signoff
+threshold swaps of run 33, commit b178bf0) or on the earlier runs that the table names, from `signoff
 run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at commit
 fb7f5ea), or from the project's scripts and the flow's reports where the
-table says so. Flat timing, the scan shift simulation and the layout checks
-ran on run 32's sign-off folder and layout.
+table says so. The scan shift simulation and the layout checks ran on run
+34's layout; flat timing in func mode on run 33's sign-off folder (the same
+layout and parasitics as run 34's), in shift mode on run 32's.
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 29,000 logic cells of spine) is well above the planned
@@ -165,19 +176,27 @@ size, which the specification states.
   and the layout checks. `make signoff` runs them after both levels'
   `signoff run`. The ECO's scan chain trace stops on an open scan input
   (FLW-0811, run 21's record).
-- The cluster after both RTL ECOs (run 32): GDS with DRC, LVS, routing,
-  clocks, electrical, IR drop, equivalence, gate simulation, frozen,
-  constrained and the levels passing in its full `signoff run`, hold met at
-  every corner in both modes, setup met on every path but one scan port's;
-  every tile hop closes in flat timing, and all 40 scan chains shift.
+- The cluster after both RTL ECOs (run 34): GDS and SIGNOFF PASS in its
+  full `signoff run signoff/cluster_eco.toml --record`, with its record row
+  in `runs/signoff.csv`; every tile hop closes in flat timing, and all 40
+  scan chains shift.
 
 ### Open
-- The cluster's sign-off (run 32), each miss in `signoff/pending` with its
-  figure: setup at SS in func mode, -4.2 ps on one endpoint (`scan_in[28]`
-  into tile (3,0)'s scan input 4, whose port drives 22.5 fF to its first
-  buffer; the ECO's own timing put it above 0), and the record row. An ECO
-  round that moves that buffer to its pin, as the first round does for
-  failing input ports, needs another full routing (about 2 h).
+- Flat timing of the whole cluster at SS in func mode (an own check, row
+  `flat_timing` in `signoff/pending`): -38.4 ps on 12 scan port paths into
+  tile (3,0)'s chains (run 33's layout), where the cluster's sign-off reads
+  the worst of them at +4.5 ps or more. Of the gap, 18 to 20 ps is the port
+  budgets' reference (flat timing's mean clock arrival counts the tiles'
+  flops, 22.7 ps later than the spine's) and about 31 ps the tile's timing
+  view, whose setup on a scan input is a scalar taken at an ideal input
+  transition, where the pin sees 89 ps of slew at the end of a long wire.
+  A buffer at tile (3,0)'s pin needs another routing of the cluster; views
+  with input slew tables need the tile's views written again, which reruns
+  the cluster from synthesis.
+- The ECO stages before the swaps (`eco.tcl`, `eco_round2.tcl`) still read
+  the SDC that clock tree synthesis wrote, so their port budgets count from
+  a register 8 ps from today's mean at SS; changing them reruns both ECO
+  rounds (over 4 h of detailed routing), so they stay as run 34 used them.
 - Each ECO round routes the whole design again (2 h 7 min of detailed
   routing in runs 28 and 30), and the routed figures move from the repairs'
   (run 28: setup -61.4 ps, hold -21.9 ps; run 30, with every unchanged net
@@ -189,11 +208,13 @@ size, which the specification states.
 - `make signoff` last ran from an empty build folder on run 17. Runs 18 and
   20 were built with `make cluster-final` from run 17's placement, runs 22
   and 28 with `make cluster-eco-final` from run 20's routed layout, run 29
-  from run 28's routed ECO, runs 30 and 32 from run 28's routed first ECO
-  round, each checked with the commands that `make signoff` runs. Run 30's
-  second round stopped on a path report after it had written its layout;
-  make resumed from its outputs once the report was dropped (commit
-  70d6f02).
+  from run 28's routed ECO, runs 30 to 34 from run 28's routed first ECO
+  round (runs 32 to 34 from run 30's second round), each checked with the
+  commands that `make signoff` runs. Run 30's second round stopped on a
+  path report after it had written its layout; make resumed from its
+  outputs once the report was dropped (commit 70d6f02). Whether the
+  committed flow rebuilds run 34's layout from an empty folder has not been
+  shown.
 - Cluster size: 29,212 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
