@@ -225,6 +225,37 @@ $(CLUSTER_ECO_RESULTS)/6_final.gds: $(CLUSTER_ECO_STAMPS)/final $(CLUSTER_ECO_RE
 	$(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/final_report.tcl RUN_LOG_NAME_STEM=6_report
 	$(CLUSTER_ECO_BACKEND) 'ASAP7_USE_VT=LVT SLVT RVT' do-gds
 
+# Hand-off views of the signed-off cluster (make cluster-handoff): GDS, netlist and SPEF of the ECO's
+# final layout, with the tile's netlist and SPEF that its instances name; Liberty timing models at the
+# slow and the fast corner, the abstract LEF and the SDC of each mode from handoff.tcl, one view to a
+# session. The tile's own views are build/flow_tile/abstract.
+CLUSTER_HANDOFF := $(CLUSTER_ROOT)/build/handoff/eam_cluster
+CLUSTER_TILE_RESULTS := $(CLUSTER_ROOT)/build/flow_tile/results/asap7/eam_tile/base
+.PHONY: cluster-handoff
+cluster-handoff: $(CLUSTER_HANDOFF)/eam_cluster.lef
+
+$(CLUSTER_ECO_STAMPS)/handoff: $(CLUSTER_ECO_STAMPS)/final CLUSTER_FORCE
+	@cd $(CLUSTER_ROOT) && flow/common/stamp.sh $@ $< flow/cluster/handoff.tcl constraints/cluster.sdc
+
+$(CLUSTER_HANDOFF)/eam_cluster.lef: $(CLUSTER_ECO_STAMPS)/handoff $(CLUSTER_ECO_RESULTS)/6_final.gds
+	rm -rf $(CLUSTER_HANDOFF)
+	mkdir -p $(CLUSTER_HANDOFF)
+	cp $(CLUSTER_ECO_RESULTS)/6_final.gds $(CLUSTER_HANDOFF)/eam_cluster.gds
+	cp $(CLUSTER_ECO_RESULTS)/6_final.v $(CLUSTER_HANDOFF)/eam_cluster.v
+	cp $(CLUSTER_ECO_RESULTS)/6_final.spef $(CLUSTER_HANDOFF)/eam_cluster.spef
+	cp $(CLUSTER_TILE_RESULTS)/6_final.v $(CLUSTER_HANDOFF)/eam_tile.v
+	cp $(CLUSTER_TILE_RESULTS)/6_final.spef $(CLUSTER_HANDOFF)/eam_tile.spef
+	for mode in func shift; do \
+	    HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	    $(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/handoff.tcl \
+	        RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+	done
+	for corner in fast slow; do \
+	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	    $(CLUSTER_ECO_BACKEND) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/cluster/handoff.tcl \
+	        RUN_LOG_NAME_STEM=handoff_model_$$corner || exit 1; \
+	done
+
 # layout picture for the documents
 cluster-picture: $(CLUSTER_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(CLUSTER_ROOT)/scripts/layout_picture.py --top-layer M7 $< $(CLUSTER_ROOT)/doc/cluster_layout.png

@@ -261,6 +261,7 @@ commit d114c0f (30 min). Other targets:
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make tile-final`, `make cluster-final` | one level through routing and GDS, the frozen RTL (the cluster with its post-route ECO, `make cluster-eco`; `CLUSTER_ECO=0` takes the stock fill step instead) |
 | `make cluster-eco-final` | the RTL ECO: `eco/*.patch` applied to a copy of the RTL (`make cluster-eco-rtl`) and synthesised (`make cluster-eco-synth`), and the post-route ECO with the patches' layout change on the frozen design's routed layout (kept as `5_4_eco.odb`), its second round on that routed layout (`5_5_eco2.odb`), the threshold swaps on the second round's routed layout, and the final stages through GDS (`build/flow_cluster_eco`); `signoff/cluster_eco.toml` signs it off |
+| `make cluster-handoff` | the hand-off views of the signed-off cluster in `build/handoff/eam_cluster`: GDS, netlist and SPEF (with the tile's netlist and SPEF), Liberty timing models at the slow and the fast corner, the abstract LEF, and the SDC of each mode with the port budgets' reference register written out (`flow/cluster/handoff.tcl`, one view to an OpenROAD session); the tile's views are `build/flow_tile/abstract` (`make tile-abstract`) |
 | `make check-layout-tile`, `make check-layout-cluster`, `make check-layout-bad` | the layout checks and their bad inputs |
 | `make early` | `signoff run --early` on both levels |
 
