@@ -133,7 +133,7 @@ routed tile's is `doc/tile_layout.png`.
 | cluster unconstrained endpoints | none | none (frozen design, run 20: 281 scan inputs behind the absent slots' registers) | fa4a0ff, cluster-34; fb7f5ea, cluster-20 |
 | cluster global route | no overflow | none (10% derating), and none in either ECO round's global route | fb7f5ea, cluster-20; d5f767d, cluster-28; 625f6b4, cluster-30 |
 | every tile hop, flat, func mode | 0 ps | every hop closes: SS worst setup +33.4 ps, worst hold +33.1 ps; FF worst hold +8.7 ps. Whole design: FF met; SS setup -38.4 ps (12 endpoints, worst `scan_in[28]` into tile (3,0)'s chain; run 32: -53.8 ps on 10) | b178bf0, cluster-33 (the layout that run 34 keeps), `scripts/flat_timing.sh SS func` and `FF func` |
-| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | cf9862f, cluster-32, `scripts/flat_timing.sh SS shift` and `FF shift` |
+| every tile hop, flat, shift mode | 0 ps | every hop closes (SS worst hold +33.1 ps, FF worst hold +8.7 ps); whole design met at SS and FF (flat timing PASS) | b178bf0, cluster-33 (the layout that run 34 keeps), `scripts/flat_timing.sh SS shift` and `FF shift` |
 | scan chains of the cluster | every chain shifts | 40 of 40 pass | fa4a0ff, cluster-34, `scripts/scan_shift.py --level cluster` |
 | compute-domain skew, flat | 100 ps | 85.9 ps at SS (late arrivals 647.8 to 733.8 ps; 70.6 ps early), 54.7 ps at FF | b178bf0, cluster-33 (the layout that run 34 keeps), `scripts/flat_timing.sh SS func` and `FF func` |
 | cluster port-register skew | 44 ps (5%) | 31.7 ps at SS (`u_output.fprime_count[4]`), none of 339 over | fa4a0ff, cluster-34 |
@@ -153,8 +153,8 @@ threshold swaps of run 33, commit b178bf0) or on the earlier runs that the table
 run signoff/cluster.toml` on run cluster-20 (frozen RTL, flow at commit
 fb7f5ea), or from the project's scripts and the flow's reports where the
 table says so. The scan shift simulation and the layout checks ran on run
-34's layout; flat timing in func mode on run 33's sign-off folder (the same
-layout and parasitics as run 34's), in shift mode on run 32's.
+34's layout; flat timing on run 33's sign-off folder (the same layout and
+parasitics as run 34's).
 Each run is recorded in `runs/`. `COLUMNS` is 3. The tile grew from 43,015 to
 54,714 logic cells to meet the clock, and is 144.72 um wide, so the cluster
 (twelve tiles and about 29,000 logic cells of spine) is well above the planned
