@@ -571,3 +571,21 @@ eight chains running west to east, so a row's tiles concatenate by abutment.
 The spine has its own chains, one clock per chain. Only the flops of the two
 ``reset_sync`` instances stay off the chains, because no ASAP7 scan flop has an
 asynchronous clear. Clock gates are ICGs whose test enable is ``scan_en``.
+
+Hand-off
+--------
+
+``make cluster-handoff`` writes the views that chip integration takes from
+the signed-off cluster into ``build/handoff/eam_cluster``: the GDS (tiles and
+standard cells merged; the SRAMs stay black boxes of the kit's abstract), the
+netlist and SPEF, with the tile's netlist and SPEF that the cluster's
+``eam_tile`` instances name, an abstract LEF, Liberty timing models at the
+slow and the fast corner, and the SDC of each mode. The models come from the
+committed SDC without its drivers, so that their arcs are tables over input
+slew and output load; their setup and hold constraints at the inputs are
+scalars, as the tile's are. The SDC names the port budgets' reference
+register (the register nearest the mean clock arrival at SS on the final
+layout) where the committed SDC finds it with a helper of the sign-off
+command's. The standard cells are LVT and SLVT but for two RVT clock
+buffers of tile (3,0), which the threshold swaps put there to delay its
+capture clock; the merged GDS holds their layout from the kit.
