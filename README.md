@@ -52,9 +52,10 @@ The last stage swaps cells between threshold flavours on the routed layout
 committed SDC sourced after extraction as sign-off does;
 `flow/cluster/vt_apply.tcl` puts the swaps on the routed one): data cells of
 paths under a 5 ps setup margin go from LVT to SLVT, and the failing paths'
-registers and the clock cells of their launch alone go to SLVT and the LVT
-clock buffers of their capturing instance alone to RVT, each of those kept
-only where the whole design gains. The flavours share size, pins and
+registers and the clock cells of their launch alone go to SLVT, and on
+paths still under the margin the LVT clock buffers of their capturing
+instance alone go to RVT, each of those kept only where the whole design
+gains. The flavours share size, pins and
 obstructions, so no wire changes.
 `signoff/cluster_eco.toml` signs
 the result off against the patched RTL, with a `[frozen]` table (ports,
