@@ -24,6 +24,7 @@ cluster-14,cluster,0225a24,grt,-19.7,-152,10.0,0,,,frozen RTL; 12% derating; det
 cluster-15,cluster,cb76f06,cts,-87.2,-10060,9.8,35,,,clock tree nets above the leaves at double width and spacing; figures after the tree; global route ended with 35 overflows around the notch corner; reverted
 cluster-16,cluster,c47dc6f,eco,-98.2,-8342,5.0,,,,post-route ECO on cluster-13 layout before rerouting: clock sinks 539.8-734.1 ps to 683.0-721.5 ps planned; 458 slew misses to 10; stopped in detailed routing
 tile-10,tile,e7eb5ec,final,0.9,0,8.6,0,0,7524,clean rebuild on a new machine; full sign-off from make signoff: PASS, every record figure equal to run 09's
+tile-11,tile,b970141,final,0.9,0,8.6,0,0,7524,make signoff from an empty build folder in a fresh clone: DEF and netlist equal to the main build's but for source paths in attributes, SPEF but for its date, GDS but for its timestamps, timing views equal; full sign-off PASS with every record figure equal to run 09's
 cluster-17,cluster,27f6a9f,final,-479.2,,-53.4,0,0,6151,frozen RTL from an empty build folder by make signoff; notch corner out of the core routes clean in 31 passes; full sign-off FAIL (routing row stale ir slack clocks electrical; open constrained record); DRC LVS pass; misses at row 3's bend (leaf buffers 40-73 um away; 1.24 ns of hold buffers); flat skew 175.0 ps
 cluster-18,cluster,fef4125,final,-45.0,-724.9,1.9,0,0,6009,spine's tree without obstruction-aware legalization (run 17's placement): routes clean in 9 passes (1 h 24 min); full sign-off FAIL (slack; ir and clocks only on stale pending rows; open electrical constrained record); hold clock slew port skew IR pass; 414 slew misses at SS
 cluster-19,cluster,fef4125,eco,-75.2,-1277,10.0,,,,ECO with incremental routing on cluster-17 layout (copy of the stage outside the repository): incremental global route ran; detailed routing of the kept wires started with 666593 violations at 20% of its first pass; stopped
@@ -42,3 +43,4 @@ cluster-31,cluster,4fa9305,swap,-11.1,-22,4.3,0,0,,run 30's second-round layout 
 cluster-32,cluster,cf9862f,final,-4.2,-4,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the failing paths' registers and launch clock cells kept where the whole design gains (30 data path cells and 10 registers or clock cells); +0.8 ps setup and +4.3 ps hold at the ECO's extraction; full sign-off of cluster_eco FAIL (slack) 29 passed; electrical and hold pass at every corner; setup -4.2 ps at SS on one endpoint (scan_in[28] into tile (3,0) scan_in[4]); a first attempt at be11fd7 stopped in vt_apply.tcl on an escaped instance name
 cluster-33,cluster,b178bf0,final,4.5,0,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the committed SDC sourced after extraction (port budgets from the register nearest today's mean; the written SDC's reference was 8.1 ps early at SS) and the margins in the timer's unit; 46 data path cells and 10 registers or launch clock cells to SLVT and tile (3,0)'s two own clock buffers to RVT; +4.5 ps setup and +4.5 ps hold at the stage's extraction; sign-off --only slack/electrical/clocks: all pass (setup +4.5 ps, hold +4.5 ps); full sign-off stopped after LVS failed on an RVT buffer that the merge placed one row off without the RVT LEF
 cluster-34,cluster,fa4a0ff,final,4.5,0,4.5,0,0,6108,run 33's layout merged to GDS with the kit's RVT LEF and GDS (ASAP7_USE_VT for the merge); full sign-off of cluster_eco with --record: SIGNOFF PASS (30 passed; antenna/rebuilt/faults/record n/a); record row written to runs/signoff.csv
+cluster-35,cluster,b970141,route,,,,0,,,make signoff from an empty build folder in a fresh clone (after tile-11): the global route guides equal to run 20's, and the SDC written at clock tree synthesis; detailed routing started with run 20's 17609 violations; the run stops with the session before the two ECO rounds (about 5 h more)

@@ -213,9 +213,14 @@ size, which the specification states.
   round (runs 32 to 34 from run 30's second round), each checked with the
   commands that `make signoff` runs. Run 30's second round stopped on a
   path report after it had written its layout; make resumed from its
-  outputs once the report was dropped (commit 70d6f02). Whether the
-  committed flow rebuilds run 34's layout from an empty folder has not been
-  shown.
+  outputs once the report was dropped (commit 70d6f02). `make signoff`
+  from an empty build folder in a fresh clone (commit b970141) rebuilt the
+  tile equal to the main build's (DEF and netlist but for source paths, SPEF
+  but for its date, GDS but for timestamps, the same timing views; its
+  sign-off passes with every record figure equal, run tile-11) and the
+  cluster through global routing with run 20's guides (run cluster-35);
+  the session ended it in detailed routing, before the two ECO rounds, so
+  whether it rebuilds run 34's layout is not shown.
 - Cluster size: 29,212 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
