@@ -219,8 +219,9 @@ size, which the specification states.
   but for its date, GDS but for timestamps, the same timing views; its
   sign-off passes with every record figure equal, run tile-11) and the
   cluster through global routing with run 20's guides (run cluster-35);
-  the session ended it in detailed routing, before the two ECO rounds, so
-  whether it rebuilds run 34's layout is not shown.
+  it was in detailed routing when this was written and stops with the
+  session before the two ECO rounds end, so whether it rebuilds run 34's
+  layout is not shown.
 - Cluster size: 29,212 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
