@@ -258,7 +258,7 @@ levels and on the RTL ECO's patched copy, the lookup round trip check and its se
 flow through global placement with its stage and floorplan checks and their
 bad inputs, `signoff run --early` on both levels, and the cluster's placement
 with its floorplan check. It passed in a fresh clone with an empty HOME at
-commit 1868878 (30 min). Other targets:
+commit d0aae1c (34 min). Other targets:
 
 | target | what it does |
 |---|---|
