@@ -43,4 +43,4 @@ cluster-31,cluster,4fa9305,swap,-11.1,-22,4.3,0,0,,run 30's second-round layout 
 cluster-32,cluster,cf9862f,final,-4.2,-4,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the failing paths' registers and launch clock cells kept where the whole design gains (30 data path cells and 10 registers or clock cells); +0.8 ps setup and +4.3 ps hold at the ECO's extraction; full sign-off of cluster_eco FAIL (slack) 29 passed; electrical and hold pass at every corner; setup -4.2 ps at SS on one endpoint (scan_in[28] into tile (3,0) scan_in[4]); a first attempt at be11fd7 stopped in vt_apply.tcl on an escaped instance name
 cluster-33,cluster,b178bf0,final,4.5,0,4.5,0,0,6108,run 30's second-round layout through the threshold swaps with the committed SDC sourced after extraction (port budgets from the register nearest today's mean; the written SDC's reference was 8.1 ps early at SS) and the margins in the timer's unit; 46 data path cells and 10 registers or launch clock cells to SLVT and tile (3,0)'s two own clock buffers to RVT; +4.5 ps setup and +4.5 ps hold at the stage's extraction; sign-off --only slack/electrical/clocks: all pass (setup +4.5 ps, hold +4.5 ps); full sign-off stopped after LVS failed on an RVT buffer that the merge placed one row off without the RVT LEF
 cluster-34,cluster,fa4a0ff,final,4.5,0,4.5,0,0,6108,run 33's layout merged to GDS with the kit's RVT LEF and GDS (ASAP7_USE_VT for the merge); full sign-off of cluster_eco with --record: SIGNOFF PASS (30 passed; antenna/rebuilt/faults/record n/a); record row written to runs/signoff.csv
-cluster-35,cluster,b970141,route,,,,0,,,make signoff from an empty build folder in a fresh clone (after tile-11): the global route guides equal to run 20's, and the SDC written at clock tree synthesis; detailed routing started with run 20's 17609 violations; the run was in detailed routing when recorded and stops with the session before the two ECO rounds end (about 5 h more)
+cluster-35,cluster,b970141,route,,,,0,0,,make signoff from an empty build folder in a fresh clone (after tile-11): global route guides equal to run 20's; detailed routing through the same violation counts (17609 to 0 in 27 passes); the DEF written from its 5_route.odb equal to the one from run 20's; then in the first ECO round when recorded, which stops with the session before the two ECO rounds end (about 5 h more)

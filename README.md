@@ -218,10 +218,11 @@ size, which the specification states.
   tile equal to the main build's (DEF and netlist but for source paths, SPEF
   but for its date, GDS but for timestamps, the same timing views; its
   sign-off passes with every record figure equal, run tile-11) and the
-  cluster through global routing with run 20's guides (run cluster-35);
-  it was in detailed routing when this was written and stops with the
-  session before the two ECO rounds end, so whether it rebuilds run 34's
-  layout is not shown.
+  cluster's routed layout equal to run 20's (the DEF written from each
+  `5_route.odb` is the same file; detailed routing went through the same
+  violation counts, run cluster-35). It was in the first ECO round when this
+  was written and stops with the session before the two ECO rounds end, so
+  whether it rebuilds run 34's layout is not shown.
 - Cluster size: 29,212 logic cells of spine against 24,000 estimated, and
   twelve tiles of 54,714 logic cells each against 22,000.
 
