@@ -138,13 +138,16 @@ if {$mode eq "shift" && !$scan_free} {
 }
 
 # Resets
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+# While the router runs, rst_n changes within 200 ps of a rising edge of clk, since it gates
+# fab_in_ready and fab_out_valid at once: its paths to those two ports are timed as fabric paths.
+set_input_delay {*}[at_mean_arrival clk] -max 200 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
-# Both resets are asserted asynchronously and released by two-flop synchronizers in each domain,
-# so the input has one compute cycle to reach them.
-set_max_delay $clk_period -ignore_clock_latency -from $resets
-# An asynchronous assertion has no hold relation to either clock.
-set_false_path -hold -from $resets
+# Into the registers both resets are taken as asynchronous: reset_sync asserts with them and releases
+# two edges later, and sync_2ff takes each into the other domain. The input has one compute cycle to
+# reach them, and an asynchronous change has no hold relation to either clock.
+set_max_delay $clk_period -ignore_clock_latency -from $resets -to [all_registers]
+set_false_path -hold -from $resets -to [all_registers]
 
 # Crossings between clk and ring_clk
 # The toggle handshake crosses through two-flop synchronizers and the transfer register holds its data
@@ -153,8 +156,8 @@ set_false_path -hold -from $resets
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are unrelated, so there is no hold relation between them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The compute flags and the synchronized compute reset reach the ring domain through sync_2ff alone,
-# with the same one-cycle settling bound.
+# The compute flags' request toggles and the transfer acknowledge reach the ring domain through
+# sync_2ff alone, with the same one-cycle settling bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The two clocks are unrelated, so there is no hold relation between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

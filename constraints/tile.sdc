@@ -21,9 +21,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable by mode
-# scan_en is held low for functional timing and high while the chains
-# shift. Each mode times only its own side of the scan muxes and clock gates.
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held low for functional timing, so func mode times only the
+# functional side of the scan muxes. Shift mode leaves it free: OpenSTA
+# passes no clock edge through the kit's clock gate while its SE is held at
+# 1, which would leave every register behind the tile's clock gates
+# untimed, and scan_en changes between the last shift and the capture
+# pulse. It then arrives with the scan ports' budget below.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 # The flow loads only the LVT and SLVT libraries. BUFx2 in LVT drives more

@@ -66,11 +66,11 @@
       "+test=resets +seed=3",
       "+test=transfer",
       "+test=cases",
-      "+test=short",
       "+test=extremes",
-      "+test=selfpairs",
       "+test=reload",
-      "+test=ring"
+      "+test=ring",
+      "+test=flags",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@ Findings
      - A tile whose own atom is in the list added its density at r = 0.
      - serious
      - A pair with r² = 0 is dropped.
-     - ``+test=selfpairs``: lists of the cluster's own atoms, each twice.
+     - case ``selfpairs`` of ``+test=cases``: lists of the cluster's own atoms,
+       each twice.
    * - 4
      - Drains one cycle apart to columns 3 and 2 put two answers into one
        result register; a drain right after the last record overtook the

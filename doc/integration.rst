@@ -97,12 +97,17 @@ Resets
 ------
 
 ``rst_n`` resets the compute domain and ``ring_rst_n`` the ring node, both
-active low. Each is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, and reaches the other domain through a second
-synchronizer. The constraints give each reset no input delay against its
-clock's mean arrival and one compute cycle (889 ps) to reach its synchronizers.
-Sign-off's recovery check from ``rst_n`` to its synchronizer passes with 198 ps
-at SS.
+active low. Each is released through a two-flop synchronizer in its own
+domain, and reaches the other domain through a second synchronizer.
+``ring_rst_n`` may be asserted at any time; the ring outputs fall at a
+``ring_clk`` edge after it. ``rst_n`` gates ``fab_in_ready`` and
+``fab_out_valid`` directly, so that no fabric word moves once it is low, and so
+while the router runs it must come from a register on ``clk`` and change within
+200 ps after a rising edge, both when it falls and when it rises. With ``clk``
+stopped it may change at any time. The constraints give ``rst_n`` that 200 ps
+(0 ps for ``-min``) against the mean ``clk`` arrival and time its paths to the
+two fabric ports with their 355 ps budget; into its synchronizers both resets
+get one compute cycle (889 ps) and no hold check.
 
 Each reset must stay low for at least 40 ns, which is four ``ring_clk`` cycles
 and 45 ``clk`` cycles (specification, section Clocks, resets and crossings).
@@ -110,8 +115,10 @@ The two may be released in either order. At power-up we release both and then
 write the configuration over the ring and commit it, since ``fab_in_ready``
 stays low until a committed configuration has reached the tiles. After a compute
 reset alone the ring node sends the committed configuration again by itself.
-After a ring reset alone the node waits for one idle ring cycle before it
-decodes anything, so the ring master should start with an idle cycle.
+After a ring reset the ring master holds ``ring_in_valid`` low for the first
+two ``ring_clk`` cycles after the first rising edge that follows the release,
+since the node ignores a packet that starts earlier (interface, section
+Cluster ports).
 
 Fabric ports
 ------------

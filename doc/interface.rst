@@ -13,7 +13,7 @@ port                 dir   width   clock      use
 ==================== ===== ======= ========== =====================================================
 ``clk``              in    1                  compute clock, 889 ps
 ``ring_clk``         in    1                  ring clock, 10 ns, asynchronous to ``clk``
-``rst_n``            in    1       async      compute reset, active low
+``rst_n``            in    1       clk        compute reset, active low; see below
 ``ring_rst_n``       in    1       async      ring reset, active low
 ``fab_in_valid``     in    1       clk        fabric input word valid
 ``fab_in_data``      in    128     clk        fabric input word (record format)
@@ -43,14 +43,34 @@ shifted in when i is odd and its inverse when i is even, and ``scan_out``
 gives the inverse of the last flop. Each tile chain has 400 or 401 flops.
 
 Both streams follow the usual valid/ready rule: a word moves at a rising edge
-of ``clk`` at which valid and ready are both high. ``fab_out_valid`` and
+of ``clk`` at which valid and ready are both high. A word presented with
+valid high stays, unchanged, until it is taken, except that the fabric may
+withdraw it at a compute reset. ``fab_out_valid`` and
 ``fab_out_data`` come from registers and hold while ``fab_out_ready`` is low.
 ``fab_in_ready`` comes from a register and does not depend on
-``fab_in_valid`` in the same cycle. Both are low while ``rst_n`` is low.
+``fab_in_valid`` in the same cycle.
+
+``rst_n`` gates ``fab_in_ready`` and ``fab_out_valid`` directly, so both are
+low from the moment ``rst_n`` falls. While the router runs, ``rst_n`` changes
+only within 200 ps after a rising edge of ``clk``, as from a register on
+``clk``; the constraints time its paths to the two ports as fabric paths, so
+both are low at the next edge. The last words to move are those of the edge
+before ``rst_n`` falls; none moves while it is low. With ``clk`` stopped,
+``rst_n`` may change at any time.
 
 The ring ports have no flow control. ``ring_out_valid`` and ``ring_out_data``
-come from registers and are low while ``ring_rst_n`` is low and until the node
-has seen an idle input cycle after reset.
+come from registers alone and change only at rising edges of ``ring_clk``.
+When ``ring_rst_n`` falls, ``ring_out_valid`` is low from the first or the
+second rising edge of ``ring_clk`` after the fall; until then the node forwards
+whole words as without the reset. ``ring_out_data`` is 0 while
+``ring_out_valid`` is low, except in the cycle after a reset clears
+``ring_out_valid``, when it holds the word that the node would have forwarded.
+
+After ``ring_rst_n`` rises, the node stays in reset for two ``ring_clk`` edges
+and then decodes a header only after an idle cycle. The ring master must
+therefore hold ``ring_in_valid`` low for the first two cycles after the first
+rising edge of ``ring_clk`` that follows the release. A packet that starts
+earlier is ignored whole and not forwarded.
 
 Fabric input
 ~~~~~~~~~~~~
@@ -58,16 +78,26 @@ Fabric input
 ===================================== ==========================================================
 word                                  outcome
 ===================================== ==========================================================
-OWN, atom 0, cluster idle             starts a step, clears the phase counter and the sticky
-                                      compute flags, forwards an OWN command
+OWN, atom 0, cluster idle             starts a step, clears the phase counter, forwards an OWN
+                                      command
 OWN, other atom, after atom 0         stores the position, forwards an OWN command
-OWN, step in progress                 held (ready low) until the step's last force word
+OWN, step in progress                 waits in the input register, or on the port once both
+                                      lists are complete, and starts the next step after the
+                                      step's last force word
 LIST1 or LIST2 candidate              written at the next address of SRAM A or B
 LIST1 or LIST2 terminator             ends the list without a write
-LIST1 or LIST2, SRAM busy             held until the SRAM is free
+LIST1 or LIST2, SRAM busy             waits in the input register until the SRAM is free
 kind 3 to 7                           accepted and dropped
 any word after a compute reset        accepted and dropped until an OWN record of atom 0
 ===================================== ==========================================================
+
+While a word waits in the input register, ``fab_in_ready`` is low and the
+words behind it wait on the port. ``fab_in_ready`` rises in the cycle in which
+the waiting word moves on, and in the cycle after the step's last force word
+for an OWN record that waits on the port. It is also low from the cycle after
+a committed configuration reaches the compute side until the cycle in which
+the last of its CONFIG commands is on its row bus. The specification's Step
+sequence section gives the cases.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -83,8 +113,11 @@ row result register                       at most one answer a cycle, by the spi
 ``fab_out``                               F' records and force words in the order they complete;
                                           where two rows complete a word in the same cycle,
                                           the lower row first
-handshake to the compute side             one transfer at a time; a second one waits in the ring
-                                          node until the first completes
+handshake to the compute side             one transfer at a time; one table word waits in the
+                                          ring node behind it, and a further table word that
+                                          completes meanwhile is dropped and sets LOST; a
+                                          committed configuration waits and goes after the
+                                          waiting table word
 ========================================= =========================================================
 
 Tile ports
@@ -142,7 +175,8 @@ payload of the pass-through registers.
 Ring registers
 --------------
 
-Registers are 32 bits, in the ring domain, and cleared by ``ring_rst_n``.
+Registers are 32 bits, in the ring domain, and cleared by ``ring_rst_n``,
+STATUS included.
 
 ======= ================ ====== ============================================================
 addr    name             access contents
@@ -158,17 +192,28 @@ addr    name             access contents
                                 has it; bit 2: a transfer is pending
 ======= ================ ====== ============================================================
 
-Other addresses read 0 and ignore writes.
+Other addresses, and the unused bits of every register, read 0 and ignore
+writes.
 
 === =========== ===================================================================
 bit STATUS      set when
 === =========== ===================================================================
-0   LOST        a reset of either domain ended a transfer before it completed
+0   LOST        a compute reset ended a transfer before it completed, or a table word
+                completed while two transfers were waiting
 1   CUT         a packet was cut short
 2   REFUSED     COMMIT found the cutoff above 2^46 or above 2^(23 + shift)
-3   CLAMP       the embedding evaluator clamped a density (compute flag)
-4   SAT         a tile or the evaluator saturated (compute flag)
+3   CLAMP       the ring node took a clamp event of the embedding evaluator
+4   SAT         the ring node took a saturation event of a tile or the evaluator
 === =========== ===================================================================
+
+Each clamp or saturation event on the compute side waits there until the ring
+node has taken it, and sets its bit within 11 ``ring_clk`` cycles, whenever in
+the step it comes and whatever follows it on ``fab_in``. Events that come
+while one of the same kind is crossing set the bit with it or once more after
+it. A write of 1 clears the bit, and only an event taken after the write sets
+it again: one of the same step that had not yet been taken does. Where a write
+of 1 and a taken event meet in one ``ring_clk`` cycle, the bit is set. Either
+reset drops the events that the ring node has not yet taken.
 
 A COMMIT that is refused leaves the compute side's configuration as it was.
 A write to a register in the same packet as COMMIT takes effect in address

@@ -50,6 +50,21 @@ late select    The output block forms the next output order run cluster-36 at gl
                which only selects between them. The         ``u_output.order`` and the counts
                function is unchanged (an equivalence proof  through an adder, a comparison
                of the old and the new module in Yosys).     and a subtraction
+flag           The CLAMP and SAT events cross to the ring   bench run ``flags``: with the next
+handshakes     node by a toggle handshake each, in place    step's OWN record taken one cycle
+               of a level through one ``sync_2ff``. A       after the last force word, the
+               flag that rose near a step's end was cleared RTL before it lost SAT at 3 of 16
+               by the next step's start before the ring     ``ring_clk`` phases (5 of 64 runs
+               side had sampled it.                         over gaps of 1 to 8 cycles)
+ring output    ``ring_out_valid`` and ``ring_out_data``     bench run ``reset_edges``: the
+registers      come from their registers alone, in place   RTL before it let them fall
+               of a gate by the reset, which made them      between ``ring_clk`` edges at all
+               fall between edges at a reset.               12 resets
+fabric reset   ``fab_in_ready`` and ``fab_out_valid`` are   ``make check-mode-timing``: no
+gate           gated by the ``rst_n`` port, whose path the  timed path from ``rst_n`` to the
+               constraints time, in place of the reset      two ports before
+               synchronizer's output, whose path through
+               the flop's clear arc no timer sees.
 ============== ============================================ ====================================
 
 Names
@@ -175,7 +190,8 @@ Step sequence
 -------------
 
 A step runs as follows. Cycle numbers count from the cycle in which the
-OWN record of atom 0 is accepted on ``fab_in``.
+OWN record of atom 0 is accepted on ``fab_in``. Where that record waited in
+the input register, they count from the cycle before it leaves the register.
 
 1. The fabric delivers the OWN records, atom 0 first, one per tile. The spine
    stores each position for the F' record and forwards it to its tile as an
@@ -199,16 +215,28 @@ OWN record of atom 0 is accepted on ``fab_in``.
    fill.
 
 Steps do not overlap, because the next positions depend on these forces.
-Every fabric word is accepted and steered by its kind. A LIST2 word may arrive
-while pass one is still streaming, and is written into SRAM B. A word is held
-with ``fab_in_ready`` low only while its destination is busy: an OWN record
-while a step is in progress, a LIST1 word while SRAM A holds a complete list
-(its terminator or last record has been written) whose streaming has not
-finished, a LIST2 word likewise for SRAM B, and any list word in a cycle in
-which its SRAM is read for streaming. The words of the list being written
-are accepted while that list streams, since streaming follows the writes.
-Because the stream that a held word waits for depends on nothing behind it,
-this cannot deadlock.
+Every fabric word enters the input register and is steered from there by its
+kind. A LIST2 word may arrive while pass one is still streaming, and is written
+into SRAM B. A word waits in the input register while its destination is busy:
+an OWN record while a step is in progress, a LIST1 word while SRAM A holds a
+complete list (its terminator or last record has been written) whose streaming
+has not finished, a LIST2 word likewise for SRAM B, and any list word in a
+cycle in which its SRAM is read for streaming. ``fab_in_ready`` is low while a
+word waits, so the words behind it wait on the port, whatever their
+destination. It rises in the cycle in which the waiting word moves on. The
+words of the list being written are accepted while that list streams, since
+streaming follows the writes.
+
+Once both lists of a step are complete, ``fab_in_ready`` also stays low while
+the word on the port is an OWN record, so the next step's OWN record of atom 0
+waits on the port, unless it follows the step's last OWN record in the next
+cycle, in which case it waits in the input register. Either way it starts its
+step after the step's last force word: one cycle after it from the register,
+two from the port, where ``fab_in_ready`` rises in the cycle after the last
+force word. ``fab_in_ready`` is also low from the cycle after a configuration
+reaches the compute side until the cycle in which the last of its CONFIG
+commands is on its row bus, 2 to 5 cycles. Because the stream or step end that
+a waiting word waits for depends on nothing behind it, this cannot deadlock.
 
 The pass-two list holds the same candidates as the pass-one list. Its order is
 the fabric's choice; a router sends each candidate as soon as its F' is known.
@@ -216,8 +244,8 @@ the fabric's choice; a router sends each candidate as soon as its F' is known.
 Phase counter
 -------------
 
-The two-bit phase counter runs freely and is cleared in the cycle in which the
-OWN record of atom 0 is accepted, so that cycle is phase 0. List SRAMs are
+The two-bit phase counter runs freely and is set so that the first cycle of
+the step sequence is phase 0. List SRAMs are
 read for streaming in phase 2, the read data is registered in the row-head
 registers at the end of phase 3, and a candidate is on the row buses in
 phase 0. Command records use any cycle in which no candidate is launched.
@@ -418,12 +446,18 @@ Clocks, resets and crossings
 ring node. Configuration and table words cross from the ring to the compute
 domain by a toggle handshake with two-flop synchronizers, and the data held
 in the ring node's transfer register stays stable until the handshake
-completes. The compute side's sticky clamp and saturation flags cross back by
-one two-flop synchronizer each; they are levels that only rise between
-resets, and each step's OWN record of atom 0 clears them.
+completes. The compute side's clamp and saturation events cross back by a
+toggle handshake each, with two-flop synchronizers both ways: an event waits
+on the compute side until the ring node has acknowledged the request that
+carries it, and events that come meanwhile go with the next request. The ring
+node sets the STATUS bit when it takes a request.
 
-Each reset is asserted asynchronously and released synchronously by a
-two-flop ``reset_sync`` in its own domain. All other flops reset synchronously
+Each reset is asserted at once and released synchronously by a two-flop
+``reset_sync`` in its own domain. ``ring_rst_n`` may be asserted at any time.
+``rst_n`` also gates ``fab_in_ready`` and ``fab_out_valid`` directly, so that
+no fabric word moves once it is low. While the router runs it must change
+only shortly after a rising edge of ``clk`` (interface, section Cluster
+ports), and its paths to those ports are timed. All other flops reset synchronously
 from that output, because ASAP7 scan flops have no asynchronous reset. The
 compute reset reaches the tiles along the rows, registered once per tile and
 in the bend register, so a tile leaves reset exactly as many cycles after the
@@ -438,15 +472,23 @@ as lost and sets the sticky lost status, so the ring master can repeat it.
 ================================= =================================================================
 reset alone                       effect
 ================================= =================================================================
-``rst_n``                         Clears the spine, the tiles and the compute side of the handshake.
+``rst_n``                         Clears the spine, the tiles and the compute side of the handshakes.
+                                  ``fab_in_ready`` and ``fab_out_valid`` fall with ``rst_n``.
                                   ``fab_in_ready`` stays low during reset and until the ring node has
                                   sent the committed configuration again and it has been launched to
                                   the tiles. The fabric input then discards words until the OWN record
                                   of atom 0. SRAM contents are kept. A pending ring transfer is lost
-                                  and counted.
+                                  and counted. A table word that completes at the node during the
+                                  reset waits there and is written after it, ahead of the
+                                  configuration; a second one is dropped and counted.
 ``ring_rst_n``                    Clears the ring node's registers, status and the ring side of the
-                                  handshake. The compute side keeps its configuration and tables. The
-                                  node forwards nothing until it has seen an idle ring cycle.
+                                  handshakes. ``ring_out_valid`` falls at the first or second
+                                  ``ring_clk`` edge after ``ring_rst_n`` falls. STATUS is cleared, the
+                                  lost status with it. A transfer that the reset ends may have left a
+                                  table word in some selected tables and not in others, so the ring
+                                  master sends it again. The compute side keeps its configuration and
+                                  the rest of its tables. The node forwards nothing until it has seen
+                                  an idle ring cycle.
 both                              Both of the above.
 ================================= =================================================================
 
@@ -475,20 +517,24 @@ bits      header field
 Every node forwards every word of a decoded packet, with the hop count of the
 header decremented by one, so downstream nodes see a nonzero count. The node
 whose count is 0 executes the packet: a register write takes the data words
-for consecutive registers, a register read replaces each data word by the
-register's value as it passes, and a table write takes four data words per
-128-bit table word, least significant first, for consecutive word indices of
-every table selected by the table mask. A packet whose valid drops before its
-length is complete is cut: its incomplete register or table word is dropped,
-the cut counter counts it and the cut status is set. A node that leaves reset
+for consecutive registers (addresses wrap from 0xFF to 0x00), a register read
+replaces each data word by the register's value as it passes, and a table
+write takes four data words per 128-bit table word, least significant first,
+for consecutive word indices (wrapping from 255 to 0) of every table selected
+by the table mask. A packet whose valid drops before its length is complete is
+cut: its incomplete register or table word is dropped, and every node that
+decoded its header counts it in ``CUT_COUNT`` and sets the cut status, whichever
+node the packet was for. A node that leaves reset
 forwards nothing and decodes nothing until it has seen an idle cycle, so the
 rest of a packet that its reset cut off is not passed on as a new packet.
 
 Configuration is written into the ring registers and takes effect when the
 COMMIT register is written. The node checks the ranges, refuses a bad
 configuration, and otherwise sends it across the handshake. The spine then
-launches one CONFIG command on each row bus. Tables are loaded while the
-cluster is idle, since a table write waits for a free SRAM cycle.
+launches one CONFIG command on each row bus. Tables are written while no step
+runs. During a pass a table word can wait to the end of the pass for a free
+SRAM cycle, the node holds one more table word behind it, and a further one is
+dropped and sets the lost status.
 
 Floorplan
 ---------
@@ -731,18 +777,16 @@ hold is still repaired.
 ==================================================  =====  ==============  ===============================
 tile exception                                      mode   endpoints       proof
 ==================================================  =====  ==============  ===============================
-case analysis ``scan_en`` = 0 in func, 1 in shift   both   3,229 pins      defines the mode
+case analysis ``scan_en`` = 0                       func   3,229 pins      defines the mode
 max delay 889 ps from ``tile_col``                  both   290             none yet
 hold false path from ``tile_col``                   both   290             none yet
 ==================================================  =====  ==============  ===============================
 
 The tile's 3,229 pins are 3,201 SE pins of scan flops and the SE pins of 28
-clock gates. Two points have no proof yet. ``tile_col`` is treated as static,
-and the cluster's netlist does tie every tile's ``tile_col`` pins to tie cells,
-but no check holds this. The tile's shift mode still holds ``scan_en`` at 1,
-so the clock gate hazard above applies to the registers behind its 28 clock
-gates in the tile's own shift timing. The cluster times the tile by its
-Liberty model, and its shift mode does not show this.
+clock gates. The tile's shift mode leaves ``scan_en`` free for the reason
+given above for the cluster, with the 480 ps budget of the tile's other ports.
+``tile_col`` is treated as static, and the cluster's netlist does tie every
+tile's ``tile_col`` pins to tie cells, but no check holds this.
 
 Test
 ----

@@ -94,8 +94,10 @@ module eam_cluster #(
     wire drain_one_enable;
     wire drain_two_enable;
     wire [4:0] since_launch;
-    wire clamp_flag;
-    wire sat_flag;
+    wire clamp_request;
+    wire sat_request;
+    wire clamp_acknowledge;
+    wire sat_acknowledge;
 
     wire fprime_coming;
     wire fprime_load;
@@ -174,6 +176,7 @@ module eam_cluster #(
     ) u_fabric_in (
         .clk(clk),
         .rst_n(compute_rst_n),
+        .port_rst_n(rst_n),
         .scan_en(scan_en),
         .fab_in_valid(fab_in_valid),
         .fab_in_data(fab_in_data),
@@ -220,8 +223,6 @@ module eam_cluster #(
         .fprime_coming(fprime_coming),
         .step_end(step_end),
         .stream_load(stream_load),
-        .clamp_event(clamp_event),
-        .sat_event(embed_sat_event || result_sat_event),
         .phase(phase),
         .discard(discard),
         .discard_next(discard_next),
@@ -235,9 +236,7 @@ module eam_cluster #(
         .stream_two_enable(stream_two_enable),
         .drain_one_enable(drain_one_enable),
         .drain_two_enable(drain_two_enable),
-        .since_launch(since_launch),
-        .clamp_flag(clamp_flag),
-        .sat_flag(sat_flag)
+        .since_launch(since_launch)
     );
 
     sram_256x128 u_list_a (
@@ -416,6 +415,7 @@ module eam_cluster #(
         .fab_out_valid(fab_out_valid),
         .fab_out_data(fab_out_data),
         .fab_out_ready(fab_out_ready),
+        .port_rst_n(rst_n),
         .step_end(step_end)
     );
 
@@ -436,7 +436,13 @@ module eam_cluster #(
         .cutoff(config_cutoff),
         .shift(config_shift),
         .eshift(config_eshift),
-        .configured_next(configured_next)
+        .configured_next(configured_next),
+        .clamp_event(clamp_event),
+        .sat_event(embed_sat_event || result_sat_event),
+        .clamp_request(clamp_request),
+        .sat_request(sat_request),
+        .clamp_acknowledge(clamp_acknowledge),
+        .sat_acknowledge(sat_acknowledge)
     );
 
     spine_ring_node u_ring_node (
@@ -454,8 +460,10 @@ module eam_cluster #(
         .transfer_index(transfer_index),
         .transfer_mask(transfer_mask),
         .transfer_acknowledge(transfer_acknowledge),
-        .clamp_flag(clamp_flag),
-        .sat_flag(sat_flag)
+        .clamp_request(clamp_request),
+        .sat_request(sat_request),
+        .clamp_acknowledge(clamp_acknowledge),
+        .sat_acknowledge(sat_acknowledge)
     );
 
     // rows 0 to 2 meet the spine directly

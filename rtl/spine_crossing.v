@@ -6,6 +6,12 @@
 // the acknowledge toggles when the transfer is done. Either reset clears the
 // handshake. The request passes a third flop, so that a ring reset is always
 // seen here before the request it clears.
+//
+// The compute flags cross the other way by a toggle handshake of their own:
+// a CLAMP or SAT event waits here until the request toggle that carries it
+// has been acknowledged by the ring node, so no event is lost however soon
+// the step ends. Events that come while a request is on its way are carried
+// by the next one. Either reset clears this handshake too.
 module spine_crossing (
     input clk,
     input rst_n,
@@ -23,7 +29,13 @@ module spine_crossing (
     output reg [46:0] cutoff,
     output reg [4:0] shift,
     output reg [4:0] eshift,
-    output configured_next
+    output configured_next,
+    input clamp_event,
+    input sat_event,
+    output reg clamp_request,
+    output reg sat_request,
+    input clamp_acknowledge,
+    input sat_acknowledge
 );
 
     wire handshake_reset_n = rst_n && ring_reset_n;
@@ -84,6 +96,50 @@ module spine_crossing (
         end else begin
             config_pending <= config_pending_next;
             seen_config <= seen_config_next;
+        end
+    end
+
+    // compute flags
+    wire clamp_acknowledge_sync;
+    wire sat_acknowledge_sync;
+    reg clamp_acknowledge_seen;
+    reg sat_acknowledge_seen;
+    reg clamp_waiting;
+    reg sat_waiting;
+
+    sync_2ff u_clamp_acknowledge_sync (
+        .clk(clk),
+        .d(clamp_acknowledge),
+        .q(clamp_acknowledge_sync)
+    );
+
+    sync_2ff u_sat_acknowledge_sync (
+        .clk(clk),
+        .d(sat_acknowledge),
+        .q(sat_acknowledge_sync)
+    );
+
+    // A request may toggle once the last one has been acknowledged.
+    wire clamp_send = clamp_waiting && clamp_request == clamp_acknowledge_seen;
+    wire sat_send = sat_waiting && sat_request == sat_acknowledge_seen;
+
+    always @(posedge clk) begin
+        if (!handshake_reset_n) begin
+            clamp_acknowledge_seen <= 1'b0;
+            sat_acknowledge_seen <= 1'b0;
+            clamp_waiting <= 1'b0;
+            sat_waiting <= 1'b0;
+            clamp_request <= 1'b0;
+            sat_request <= 1'b0;
+        end else begin
+            clamp_acknowledge_seen <= clamp_acknowledge_sync;
+            sat_acknowledge_seen <= sat_acknowledge_sync;
+            clamp_waiting <= clamp_event || (clamp_waiting && !clamp_send);
+            sat_waiting <= sat_event || (sat_waiting && !sat_send);
+            if (clamp_send)
+                clamp_request <= !clamp_request;
+            if (sat_send)
+                sat_request <= !sat_request;
         end
     end
 

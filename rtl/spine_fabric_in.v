@@ -11,6 +11,7 @@ module spine_fabric_in #(
 ) (
     input clk,
     input rst_n,
+    input port_rst_n,
     input scan_en,
     input fab_in_valid,
     input [127:0] fab_in_data,
@@ -147,8 +148,12 @@ module spine_fabric_in #(
     assign list_b_write = write_b;
     assign list_b_address = reading_b ? read_b[7:0] : written_b[7:0];
 
+    // ready, as the logic here sees it
+    reg ready_q;
+    wire ready = ready_q && rst_n;
+
     // next content of the input register
-    wire take = fab_in_valid && fab_in_ready;
+    wire take = fab_in_valid && ready;
     wire word_valid_next = take || (word_valid && !go);
     wire [2:0] kind_next = take ? fab_in_data[127:125] : kind;
 
@@ -168,13 +173,11 @@ module spine_fabric_in #(
     wire lists_done_next = own_complete_next
         && (pass_one_done_next || complete_a_next || ends_a_next)
         && (pass_two_done_next || complete_b_next || ends_b_next);
-    wire port_held_other = fab_in_valid && !fab_in_ready && fab_in_data[127:125] != KIND_OWN;
+    wire port_held_other = fab_in_valid && !ready && fab_in_data[127:125] != KIND_OWN;
 
     wire ready_next = configured_next
         && (!word_valid_next || go_next)
         && (!lists_done_next || port_held_other);
-
-    reg ready_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -186,8 +189,10 @@ module spine_fabric_in #(
         end
     end
 
-    // The reset gates ready at once, ahead of the next clock edge.
-    assign fab_in_ready = ready_q && rst_n;
+    // The reset port gates the port's ready at once. Its assertion is
+    // synchronous to clk while the router runs, so that path is timed; the
+    // logic here sees the reset through reset_sync, which asserts with it.
+    assign fab_in_ready = ready_q && port_rst_n;
 
     // Of the input register's logic, fab_in_valid reaches only the clock gate,
     // so that it drives one gate instead of 128 load muxes.
@@ -201,7 +206,7 @@ module spine_fabric_in #(
     );
 
     always @(posedge word_clk) begin
-        if (fab_in_ready)
+        if (ready)
             word_q <= fab_in_data;
     end
 

@@ -30,6 +30,7 @@ module spine_output #(
     output fab_out_valid,
     output reg [127:0] fab_out_data,
     input fab_out_ready,
+    input port_rst_n,
     output step_end
 );
 
@@ -350,12 +351,13 @@ module spine_output #(
     wire [2:0] head_word = sent[head_row];
     wire [119:0] head_payload = row_payload[head_row];
 
-    // fab_out register, its valid gated by the reset at once
+    // fab_out register, its valid gated at once by the reset port, whose
+    // assertion is synchronous to clk while the router runs
     wire [3:0] out_atom = fprime_order[fprime_head];
     wire [127:0] fprime_record = {KIND_FPRIME, out_atom, position_last[out_atom], fprime_store[24 * out_atom +: 24], position[96 * out_atom +: 96]};
     wire [127:0] force_record = {KIND_FORCE, head_row, head_word, head_payload};
 
-    assign fab_out_valid = out_valid && rst_n;
+    assign fab_out_valid = out_valid && port_rst_n;
 
     always @(posedge clk) begin
         if (!rst_n)

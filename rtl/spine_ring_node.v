@@ -5,7 +5,9 @@
 // passed on, the header with its hop count decremented. The node whose count
 // is 0 executes the packet on its registers or stages table words. Committed
 // configurations and table words cross to the compute side by a toggle
-// handshake, one at a time, with one table word waiting here behind it.
+// handshake, one at a time, with one table word waiting here behind it. The
+// compute side's CLAMP and SAT events arrive by toggle requests, each taken
+// into STATUS once and acknowledged.
 module spine_ring_node (
     input ring_clk,
     input rst_n,
@@ -21,8 +23,10 @@ module spine_ring_node (
     output reg [7:0] transfer_index,
     output reg [3:0] transfer_mask,
     input transfer_acknowledge,
-    input clamp_flag,
-    input sat_flag
+    input clamp_request,
+    input sat_request,
+    output reg clamp_acknowledge,
+    output reg sat_acknowledge
 );
 
     localparam [1:0] OPERATION_WRITE = 2'd0;
@@ -134,28 +138,33 @@ module spine_ring_node (
         endcase
     end
 
-    // forwarding, gated by the reset as soon as it is asserted
+    // forwarding, from the registers alone
+    // A reset clears the valid bit at a ring_clk edge. The data register has
+    // no reset, so a reset that falls between edges cannot leave a word with
+    // some bits cleared; it takes zeros from the second edge of a reset on,
+    // once the framing state is clear.
     reg out_valid;
     reg [31:0] out_data;
 
-    assign ring_out_valid = out_valid && rst_n;
-    assign ring_out_data = rst_n ? out_data : 32'd0;
+    assign ring_out_valid = out_valid;
+    assign ring_out_data = out_data;
 
     always @(posedge ring_clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_valid <= 1'b0;
-            out_data <= 32'd0;
-        end else begin
+        else
             out_valid <= header || data_word;
-            if (header)
-                out_data <= {hop - 16'd1, ring_in_data[15:0]};
-            else if (data_word && target && operation == OPERATION_READ)
-                out_data <= read_value;
-            else if (data_word)
-                out_data <= ring_in_data;
-            else
-                out_data <= 32'd0;
-        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (header)
+            out_data <= {hop - 16'd1, ring_in_data[15:0]};
+        else if (data_word && target && operation == OPERATION_READ)
+            out_data <= read_value;
+        else if (data_word)
+            out_data <= ring_in_data;
+        else
+            out_data <= 32'd0;
     end
 
     // register writes
@@ -320,38 +329,56 @@ module spine_ring_node (
         end
     end
 
+    // compute flags
+    // Each request passes a third flop, as the acknowledge above, so that a
+    // compute reset is always seen here before the request it clears. A
+    // request that differs from its acknowledge is taken into STATUS in that
+    // cycle and acknowledged at the next edge.
+    wire clamp_request_sync;
+    wire sat_request_sync;
+    reg clamp_request_seen;
+    reg sat_request_seen;
+
+    sync_2ff u_clamp_request_sync (
+        .clk(ring_clk),
+        .d(clamp_request),
+        .q(clamp_request_sync)
+    );
+
+    sync_2ff u_sat_request_sync (
+        .clk(ring_clk),
+        .d(sat_request),
+        .q(sat_request_sync)
+    );
+
+    always @(posedge ring_clk) begin
+        if (!handshake_reset_n) begin
+            clamp_request_seen <= 1'b0;
+            sat_request_seen <= 1'b0;
+            clamp_acknowledge <= 1'b0;
+            sat_acknowledge <= 1'b0;
+        end else begin
+            clamp_request_seen <= clamp_request_sync;
+            sat_request_seen <= sat_request_sync;
+            clamp_acknowledge <= clamp_request_seen;
+            sat_acknowledge <= sat_request_seen;
+        end
+    end
+
+    wire clamp_taken = clamp_request_seen != clamp_acknowledge;
+    wire sat_taken = sat_request_seen != sat_acknowledge;
+
     // status and cut counter
-    wire clamp_sync;
-    wire sat_sync;
-    reg clamp_before;
-    reg sat_before;
-
-    sync_2ff u_clamp_sync (
-        .clk(ring_clk),
-        .d(clamp_flag),
-        .q(clamp_sync)
-    );
-
-    sync_2ff u_sat_sync (
-        .clk(ring_clk),
-        .d(sat_flag),
-        .q(sat_sync)
-    );
-
     wire lost = (!compute_reset_n && outstanding) || word_lost;
-    wire [4:0] status_set = {sat_sync && !sat_before, clamp_sync && !clamp_before, commit && refused, cut, lost};
+    wire [4:0] status_set = {sat_taken, clamp_taken, commit && refused, cut, lost};
     wire [4:0] status_clear = (write && register_address == ADDRESS_STATUS) ? ring_in_data[4:0] : 5'd0;
 
     always @(posedge ring_clk) begin
         if (!rst_n) begin
             status <= 5'd0;
             cut_count <= 8'd0;
-            clamp_before <= 1'b0;
-            sat_before <= 1'b0;
         end else begin
             status <= (status & ~status_clear) | status_set;
-            clamp_before <= clamp_sync;
-            sat_before <= sat_sync;
             if (write && register_address == ADDRESS_CUT_COUNT)
                 cut_count <= 8'd0;
             else if (cut && cut_count != 8'hFF)

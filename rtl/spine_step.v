@@ -18,8 +18,6 @@ module spine_step #(
     input fprime_coming,
     input step_end,
     input stream_load,
-    input clamp_event,
-    input sat_event,
     output reg [1:0] phase,
     output reg discard,
     output discard_next,
@@ -33,9 +31,7 @@ module spine_step #(
     output stream_two_enable,
     output drain_one_enable,
     output drain_two_enable,
-    output reg [4:0] since_launch,
-    output reg clamp_flag,
-    output reg sat_flag
+    output reg [4:0] since_launch
 );
 
     localparam [15:0] OWN_EXPECTED = (COLUMNS == 3) ? 16'h7777 : 16'hFFFF;
@@ -78,8 +74,6 @@ module spine_step #(
             pass_one_done <= 1'b0;
             pass_two_done <= 1'b0;
             fprime_count <= 5'd0;
-            clamp_flag <= 1'b0;
-            sat_flag <= 1'b0;
         end else begin
             discard <= discard_next;
             step_active <= step_active_next;
@@ -91,8 +85,6 @@ module spine_step #(
                 fprime_count <= 5'd0;
             else if (fprime_coming)
                 fprime_count <= fprime_count + 5'd1;
-            clamp_flag <= !start_step && (clamp_flag || clamp_event);
-            sat_flag <= !start_step && (sat_flag || sat_event);
         end
     end
 

@@ -19,8 +19,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.transfer_acknowledge", "u_ring_node.transfer_request", "u_step.clamp_flag", "u_step.sat_flag"]
-reason = "toggle handshake of the transfer register, and the sticky CLAMP and SAT flags, each into a sync_2ff of the other domain"
+from = ["u_crossing.transfer_acknowledge", "u_ring_node.transfer_request", "u_crossing.clamp_request", "u_crossing.sat_request", "u_ring_node.clamp_acknowledge", "u_ring_node.sat_acknowledge"]
+reason = "toggle handshakes, each bit into a sync_2ff of the other domain: the transfer register's, and one for each of the CLAMP and SAT events, which wait on the compute side until the request that carries them is acknowledged"
 
 [[crossing]]
 scheme = "qualified"
@@ -30,7 +30,7 @@ reason = "the ring node holds the transfer register from its request toggle unti
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "both resets are asserted asynchronously and released through reset_sync in their own domain and sync_2ff in the other"
+reason = "into the registers both resets are taken as asynchronous: released through reset_sync in their own domain and sync_2ff in the other"
 
 [[crossing]]
 scheme = "static"

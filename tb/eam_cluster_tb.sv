@@ -6,7 +6,7 @@ module eam_cluster_tb;
   timeprecision 1ps;
 
   localparam int WORD_LIMIT = 16384;
-  localparam int STEP_LIMIT = 32;
+  localparam int STEP_LIMIT = 96;
   localparam int FILE_LIMIT = 1024;
   localparam int PRINT_LIMIT = 60;
   localparam int RELEASE_HOLDS = 16;
@@ -51,6 +51,9 @@ module eam_cluster_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   real clock_period_ns = 0.889;
+  real clk_rise_time = 0.0;
+  real ring_rise_time = 0.0;
+  real rst_n_change_time = 0.0;
 
   // fabric, ring and scan ports
   logic fab_in_valid = 1'b0;
@@ -93,20 +96,43 @@ module eam_cluster_tb;
     void'($value$plusargs("period_ns=%f", clock_period_ns));
     high_ns = $floor(clock_period_ns * 500.0) / 1000.0;
     forever begin
-      #(clock_period_ns - high_ns) clk = 1'b1;
+      #(clock_period_ns - high_ns);
+      clk_rise_time = $realtime;
+      clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
-  end
-
-  // ring clock, offset so that its edges drift against clk
-  initial begin
-    #3.217;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   longint cycle = 0;
   longint ring_cycle = 0;
   longint watchdog_cycles = 200000;
+
+  // ring clock, offset so that its edges drift against clk
+  // A run may set its phase: one low half period is stretched so that ring_clk
+  // rises ring_align_ns after the clk edge of cycle ring_align_cycle.
+  longint ring_align_cycle = -1;
+  real ring_align_ns = 0.0;
+  longint ring_align_edge = -1;
+  bit ring_align_late = 1'b0;
+
+  initial begin
+    #3.217;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_clk || ring_align_cycle < 0) begin
+        if (!ring_clk) ring_rise_time = $realtime;
+        ring_clk = ~ring_clk;
+      end else begin
+        do @(posedge clk); while (cycle < ring_align_cycle);
+        ring_align_late = cycle != ring_align_cycle;
+        #(ring_align_ns);
+        ring_align_edge = ring_cycle;
+        ring_align_cycle = -1;
+        ring_rise_time = $realtime;
+        ring_clk = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
@@ -415,6 +441,14 @@ module eam_cluster_tb;
   longint first_input_cycle [0:STEP_LIMIT-1];
   longint last_force_cycle [0:STEP_LIMIT-1];
 
+  // held OWN records and lists, and where the step's last force word met ring_clk
+  localparam longint HOLD = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint own_from_cycle [0:STEP_LIMIT-1];
+  longint list_from_cycle [0:STEP_LIMIT-1];
+  int own_gap [0:STEP_LIMIT-1];
+  longint end_ring_cycle [0:STEP_LIMIT-1];
+  real end_ring_phase [0:STEP_LIMIT-1];
+
   logic [127:0] expected_word [0:STEP_LIMIT-1][0:255];
   bit expected_present [0:STEP_LIMIT-1][0:255];
   bit received [0:STEP_LIMIT-1][0:255];
@@ -461,6 +495,32 @@ module eam_cluster_tb;
   bit out_ready_before = 1'b0;
   bit rst_n_before = 1'b0;
   logic [127:0] out_data_before = '0;
+
+  // rst_n gates the two handshakes, so they change at clk edges or with rst_n
+  int fabric_port_changes = 0;
+  real rst_n_delay_ns = 0.1;
+  bit rst_n_placed = 1'b0;
+
+  always @(fab_in_ready or fab_out_valid) begin
+    fabric_port_changes++;
+    if (port_checks_armed && $realtime != clk_rise_time && $realtime != rst_n_change_time) begin
+      report_error($sformatf("fab_in_ready %b, fab_out_valid %b changed %0.3f ns after a clk edge, rst_n %b",
+                             fab_in_ready, fab_out_valid, $realtime - clk_rise_time, rst_n));
+    end
+  end
+
+  function automatic void set_rst_n(logic value);
+    rst_n_change_time = $realtime;
+    rst_n = value;
+  endfunction
+
+  // While clk runs, rst_n changes within 200 ps after a clk edge, as from the router's register.
+  task automatic place_rst_n(logic value);
+    if (!rst_n_placed) @(posedge clk);
+    rst_n_placed = 1'b0;
+    #(rst_n_delay_ns);
+    set_rst_n(value);
+  endtask
 
   function automatic int output_key(logic [127:0] word);
     if (word[127:125] == KIND_FPRIME) return int'({word[127:121], 1'b0});
@@ -572,6 +632,9 @@ module eam_cluster_tb;
     received_count[step] = 0;
     first_input_cycle[step] = -1;
     last_force_cycle[step] = -1;
+    own_from_cycle[step] = 0;
+    list_from_cycle[step] = 0;
+    own_gap[step] = 0;
     for (int a = 0; a < 16; a++) fprime_cycle[step][a] = -1;
   endtask
 
@@ -582,6 +645,8 @@ module eam_cluster_tb;
     dependency = fabric_dep[index];
     if (!step_released[step]) return 1'b0;
     if (index == pause_index) return 1'b0;
+    if (index == step_start[step] && cycle < own_from_cycle[step]) return 1'b0;
+    if (index == step_start[step] + step_own_count[step] && cycle < list_from_cycle[step]) return 1'b0;
     if (dependency == 8'hff || step_ignore_deps[step]) return 1'b1;
     return fprime_cycle[step][dependency[3:0]] >= 0;
   endfunction
@@ -636,6 +701,9 @@ module eam_cluster_tb;
     if (kind == KIND_FORCE) last_force_cycle[step] = cycle;
     if (received_count[step] == step_out_count[step]) begin
       step_done[step] = 1'b1;
+      end_ring_cycle[step] = ring_cycle;
+      end_ring_phase[step] = $realtime - ring_rise_time;
+      if (step + 1 < step_total && own_gap[step + 1] > 1) own_from_cycle[step + 1] = cycle + own_gap[step + 1] - 1;
       output_step++;
     end
   endfunction
@@ -825,8 +893,38 @@ module eam_cluster_tb;
   // expected register values while random traffic runs
   logic [31:0] shadow [0:7];
 
+  // ring outputs, which come from registers on ring_clk
+  int ring_rises_in_reset = 0;
+  bit ring_word_stopped = 1'b0;
+  int ring_output_changes = 0;
+
+  always @(negedge ring_rst_n) begin
+    ring_rises_in_reset = 0;
+    ring_word_stopped = 1'b1;
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    ring_output_changes++;
+    if (ring_checks_armed && $realtime != ring_rise_time) begin
+      report_error($sformatf("ring_out_valid %b, ring_out_data %h changed %0.3f ns after a ring_clk edge, ring_rst_n %b",
+                             ring_out_valid, ring_out_data, $realtime - ring_rise_time, ring_rst_n));
+    end
+  end
+
+  // The reset may let one more word out, and its data may stay for the cycle after valid falls.
+  always @(negedge ring_clk) begin
+    if (ring_checks_armed && !ring_rst_n && ring_rises_in_reset >= 2 && ring_out_valid) begin
+      report_error($sformatf("ring_out_valid is high after the %0d ring_clk edges since ring_rst_n fell, data %h", ring_rises_in_reset, ring_out_data));
+    end
+    if (ring_checks_armed && !ring_out_valid && ring_out_data !== 32'h0) begin
+      if (ring_word_stopped && !ring_rst_n && ring_rises_in_reset <= 2) ring_word_stopped = 1'b0;
+      else report_error($sformatf("ring_out_data is %h while ring_out_valid is low", ring_out_data));
+    end
+    if (!ring_out_valid && ring_rises_in_reset > 0) ring_word_stopped = 1'b0;
+  end
+
   always @(posedge ring_clk) begin
-    if (ring_checks_armed && !ring_rst_n && ring_out_valid) report_error($sformatf("ring_out_valid is high while ring_rst_n is low, data %h", ring_out_data));
+    if (!ring_rst_n) ring_rises_in_reset++;
     if (ring_out_valid) begin
       ring_current.push_back(ring_out_data);
     end else if (ring_current.size() > 0) begin
@@ -1149,16 +1247,15 @@ module eam_cluster_tb;
     for (int i = 0; i < 8; i++) shadow[i] = '0;
     for (int i = 0; i < 8; i++) gap_histogram[i] = 0;
     #1.1;
-    rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    place_rst_n(1'b0);
     repeat (4) @(posedge clk);
     port_checks_armed = 1'b1;
     repeat (2) @(posedge ring_clk);
     ring_checks_armed = 1'b1;
     repeat (60) @(posedge clk);
     lookups_armed = 1'b1;
-    #0.31;
-    rst_n = 1'b1;
+    place_rst_n(1'b1);
     compute_release_cycle = cycle;
     @(posedge ring_clk);
     #1.7;
@@ -1276,7 +1373,7 @@ module eam_cluster_tb;
     forever begin
       wait (reset_pending);
       if (reset_request != RESET_RING) begin
-        rst_n = 1'b0;
+        place_rst_n(1'b0);
         prepare_fabric_for_reset();
       end
       if (reset_request == RESET_BOTH) hold_ready_low = 1'b1;
@@ -1288,7 +1385,7 @@ module eam_cluster_tb;
       end
       #(reset_length_ns);
       if (reset_request != RESET_RING) begin
-        rst_n = 1'b1;
+        place_rst_n(1'b1);
         compute_release_cycle = cycle;
       end
       if (reset_request != RESET_COMPUTE) begin
@@ -2207,6 +2304,393 @@ module eam_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // compute flags in STATUS
+
+  localparam int FLAG_LIST_DELAY = 400;
+  localparam int FLAG_TAKE_LIMIT = 11;
+  localparam int FLAG_PHASES = 16;
+  localparam int FLAG_GAPS = 4;
+
+  int flag_first_step = 0;
+  int flag_gap [0:FLAG_GAPS-1] = '{1, 2, 4, 8};
+  int sat_steps [0:FLAG_GAPS-1];
+  int sat_missed [0:FLAG_GAPS-1];
+  longint latest_clear = 0;
+
+  // 45 clk cycles are 4 ring cycles, so against the compute timeline the ring
+  // edges take 45 places, 222 ps apart. The phases lie halfway between two
+  // places, which keeps the ring edges about 111 ps clear of the clk edges.
+  // The 1.25 ps of drift per ring cycle stays far below that within a step.
+  function automatic real flag_phase(int number);
+    return (real'((number * 45) / FLAG_PHASES) + 0.5) * RING_PERIOD_NS / 45.0;
+  endfunction
+
+  // STATUS after a step, read once 11 ring cycles have passed since its last force word
+  task automatic check_flags(input int step, output bit sat_seen);
+    logic [31:0] value;
+    logic [31:0] expected;
+    while (ring_cycle < end_ring_cycle[step] + FLAG_TAKE_LIMIT) @(posedge ring_clk);
+    read_register(REGISTER_STATUS, value);
+    expected = (step_flags[step][0] ? STATUS_CLAMP : 32'h0) | (step_flags[step][1] ? STATUS_SAT : 32'h0);
+    sat_seen = (value & STATUS_SAT) != 0;
+    if ((value & 32'h1F) !== expected) begin
+      report_error($sformatf("STATUS after step %0d: expected %h, seen %h; its last force word came %0.3f ns after a ring_clk edge, the next OWN record %0d cycles later",
+                             step, expected, value & 32'h1F, end_ring_phase[step], own_gap[step + 1]));
+    end
+  endtask
+
+  // The lists of a step wait until STATUS has been read after the step before and
+  // bits 3 and 4 have been cleared. For a gap of 1 the next step's OWN record of
+  // atom 0 waits on fab_in from the end of this step's lists, for longer gaps it is
+  // offered that many cycles after the last force word.
+  task automatic flag_step(input int step, input int next_gap, input real phase_ns, output bit sat_seen);
+    longint start;
+    longint deadline;
+    sat_seen = 1'b0;
+    if (step + 1 < step_total) begin
+      own_gap[step + 1] = next_gap;
+      own_from_cycle[step + 1] = next_gap > 1 ? HOLD : 0;
+      list_from_cycle[step + 1] = HOLD;
+      step_released[step + 1] = 1'b1;
+    end
+
+    deadline = cycle + 20000;
+    while (first_input_cycle[step] < 0 && cycle < deadline) @(posedge clk);
+    if (first_input_cycle[step] < 0) begin
+      if (step > flag_first_step) report_missing(step - 1);
+      report_error($sformatf("the OWN record of atom 0 of step %0d was never taken", step));
+      finish_run();
+    end
+    start = first_input_cycle[step];
+
+    if (step > flag_first_step) begin
+      if (start - last_force_cycle[step - 1] != own_gap[step]) begin
+        report_error($sformatf("OWN of step %0d taken %0d cycles after the last force word of step %0d, the run offers it after %0d",
+                               step, start - last_force_cycle[step - 1], step - 1, own_gap[step]));
+      end
+      check_flags(step - 1, sat_seen);
+    end
+    ring_write_single(REGISTER_STATUS, STATUS_CLAMP | STATUS_SAT);
+    if (cycle - start > latest_clear) latest_clear = cycle - start;
+    if (cycle + 24 > start + FLAG_LIST_DELAY) begin
+      report_error($sformatf("step %0d: STATUS was cleared only %0d cycles after its OWN record of atom 0", step, cycle - start));
+    end
+
+    ring_align_ns = phase_ns;
+    ring_align_cycle = start + FLAG_LIST_DELAY;
+    list_from_cycle[step] = start + FLAG_LIST_DELAY;
+    while (ring_align_cycle >= 0) @(posedge clk);
+    if (ring_align_late) report_error($sformatf("step %0d: ring_clk was aligned after the cycle asked for", step));
+  endtask
+
+  task automatic finish_flag_steps(output bit sat_seen);
+    wait_step_done(step_total - 1, 20000);
+    check_flags(step_total - 1, sat_seen);
+  endtask
+
+  // saturating steps, a quiet one after every 16
+  task automatic test_flags_sat();
+    int step;
+    bit sat_seen;
+    real phases [$];
+    int distinct;
+
+    flag_first_step = step_total;
+    for (int group = 0; group < FLAG_GAPS; group++) begin
+      for (int number = 0; number <= FLAG_PHASES; number++) queue_step(number < FLAG_PHASES ? 0 : 1, GAP_NONE, READY_ALWAYS, 1'b0, step);
+    end
+    watchdog_cycles = cycle + 400000;
+    list_from_cycle[flag_first_step] = HOLD;
+    step_released[flag_first_step] = 1'b1;
+
+    begin_group("SAT at the end of a step");
+    step = flag_first_step;
+    for (int group = 0; group < FLAG_GAPS; group++) begin
+      sat_steps[group] = 0;
+      sat_missed[group] = 0;
+      for (int number = 0; number <= FLAG_PHASES; number++) begin
+        flag_step(step, flag_gap[group], flag_phase(number % FLAG_PHASES), sat_seen);
+        if (step > flag_first_step && step_flags[step - 1][1]) begin
+          sat_steps[group]++;
+          if (!sat_seen) sat_missed[group]++;
+        end
+        step++;
+      end
+    end
+    finish_flag_steps(sat_seen);
+    $display("FLAGS STATUS cleared at most %0d cycles after the OWN record of atom 0, lists from cycle %0d", latest_clear, FLAG_LIST_DELAY);
+    end_group();
+
+    begin_group("phases of ring_clk at the last force word");
+    for (int group = 0; group < FLAG_GAPS; group++) begin
+      phases = {};
+      for (int number = 0; number < FLAG_PHASES; number++) phases.push_back(end_ring_phase[flag_first_step + group * (FLAG_PHASES + 1) + number]);
+      phases.sort();
+      distinct = 1;
+      for (int i = 1; i < phases.size(); i++) if (phases[i] - phases[i - 1] > 0.01) distinct++;
+      $display("FLAGS gap %0d: SAT missed after %0d of %0d saturating steps; last force words %0.3f to %0.3f ns after a ring_clk edge, %0d distinct phases",
+               flag_gap[group], sat_missed[group], sat_steps[group], phases[0], phases[phases.size() - 1], distinct);
+      if (sat_steps[group] != FLAG_PHASES) report_error($sformatf("gap %0d: %0d saturating steps checked, not %0d", flag_gap[group], sat_steps[group], FLAG_PHASES));
+      if (distinct < FLAG_PHASES) report_error($sformatf("gap %0d: the saturating steps ended at only %0d phases of ring_clk", flag_gap[group], distinct));
+    end
+    end_group();
+  endtask
+
+  // STATUS packets whose data words are sampled at the given ring edges, counted as
+  // ring_cycle counts them. A read gives STATUS as it was after the edge before; a
+  // write of 1 clears at the edge itself.
+  task automatic status_at_edges(input longint edges [$], input bit write, input logic [31:0] value, output logic [31:0] seen [$]);
+    logic [31:0] header;
+    int length;
+    header = ring_header(0, 1, write ? OPERATION_WRITE : OPERATION_READ, REGISTER_STATUS);
+    seen = {};
+    ring_acquire();
+    ring_flush();
+    foreach (edges[i]) begin
+      if (ring_cycle > edges[i] - 2) begin
+        report_error($sformatf("STATUS packet for ring edge %0d comes too late", edges[i]));
+        continue;
+      end
+      do @(posedge ring_clk); while (ring_cycle < edges[i] - 2);
+      #1.0;
+      ring_in_valid = 1'b1;
+      ring_in_data = header;
+      @(posedge ring_clk);
+      #1.0;
+      ring_in_data = write ? value : 32'hDEAD_0000;
+      @(posedge ring_clk);
+      #1.0;
+      ring_in_valid = 1'b0;
+      ring_in_data = random_word();
+    end
+    ring_idle(3);
+    foreach (edges[i]) begin
+      if (ring_returned_lengths.size() == 0) begin
+        report_error($sformatf("STATUS packet %0d of %0d was not forwarded", i, edges.size()));
+        break;
+      end
+      length = ring_returned_lengths.pop_front();
+      if (length != 2) report_error($sformatf("STATUS packet %0d came back with %0d words", i, length));
+      for (int word = 0; word < length; word++) begin
+        if (word == 0 && ring_returned_words[0] !== forwarded_header(header)) report_error($sformatf("forwarded STATUS header %h", ring_returned_words[0]));
+        if (word == 1) seen.push_back(ring_returned_words[0]);
+        void'(ring_returned_words.pop_front());
+      end
+    end
+    ring_flush();
+    ring_busy = 1'b0;
+  endtask
+
+  localparam int CLAMP_READS = 14;
+
+  // Three clamping steps of reads find the ring edge at which CLAMP is taken, and
+  // three more write 1 to it one edge before, at and one edge after that edge.
+  task automatic test_flags_clamp();
+    int step;
+    bit sat_seen;
+    longint edges [$];
+    logic [31:0] seen [$];
+    int after [0:3 * CLAMP_READS + 3];
+    int first;
+    int taken;
+    real phase;
+
+    flag_first_step = step_total;
+    for (int number = 0; number < 6; number++) queue_step(0, GAP_NONE, READY_ALWAYS, 1'b0, step);
+    queue_step(1, GAP_NONE, READY_ALWAYS, 1'b0, step);
+    list_from_cycle[flag_first_step] = HOLD;
+    step_released[flag_first_step] = 1'b1;
+    phase = flag_phase(5);
+
+    // after[k] is STATUS after ring edge align + 2 + k
+    begin_group("ring edge at which CLAMP is taken");
+    for (int k = 0; k < $size(after); k++) after[k] = -1;
+    for (int trial = 0; trial < 3; trial++) begin
+      step = flag_first_step + trial;
+      flag_step(step, 2, phase, sat_seen);
+      edges = {};
+      for (int read = 0; read < CLAMP_READS; read++) edges.push_back(ring_align_edge + 3 + trial + 3 * read);
+      status_at_edges(edges, 1'b0, 32'h0, seen);
+      foreach (seen[i]) after[trial + 3 * i] = seen[i][3];
+    end
+    taken = -1;
+    first = -1;
+    for (int k = 0; k < $size(after); k++) begin
+      if (after[k] < 0) continue;
+      if (first < 0) first = after[k];
+      if (after[k] == 1 && taken < 0) taken = k;
+      if (after[k] == 0 && taken >= 0) report_error($sformatf("CLAMP read 1 after ring edge align + %0d and 0 after align + %0d", taken + 2, k + 2));
+    end
+    if (taken < 0) report_error("CLAMP was not seen in STATUS during the clamping step");
+    else if (first != 0) report_error("CLAMP was already set when the reads began");
+    else $display("FLAGS CLAMP taken at ring edge %0d after the edge aligned before the lists", taken + 2);
+    end_group();
+
+    begin_group("write of 1 to CLAMP meeting the event");
+    for (int trial = 0; trial < 3; trial++) begin
+      step = flag_first_step + 3 + trial;
+      flag_step(step, trial == 2 ? 1 : 2, phase, sat_seen);
+      if (taken < 0) continue;
+      status_at_edges('{ring_align_edge + taken + 1 + trial}, 1'b1, STATUS_CLAMP, seen);
+      step_flags[step][0] = trial < 2;
+      $display("FLAGS CLAMP written 1 at ring edge %0d after the aligned edge, so CLAMP must read %0d after the step", taken + 1 + trial, trial < 2);
+    end
+    flag_step(flag_first_step + 6, 1, phase, sat_seen);
+    finish_flag_steps(sat_seen);
+    end_group();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets between clock edges
+
+  // ring resets across the ring period, in packets through the node and to it
+  task automatic ring_resets_in_packets();
+    logic [31:0] words [$];
+    logic [31:0] forwarded [$];
+    logic [31:0] answer [$];
+    logic [31:0] expected [$];
+    logic [31:0] masks [$];
+    logic [31:0] value;
+    bit found;
+    bit intact;
+    int length;
+    int kind;
+    int edges_first;
+    int sampled;
+    real offset;
+    real hold;
+    int changes;
+
+    changes = ring_output_changes;
+    for (int trial = 0; trial < 12; trial++) begin
+      value = random_word();
+      ring_write_single(REGISTER_CUTOFF_LO, value);
+      expect_register(REGISTER_CUTOFF_LO, value, 32'hFFFF_FFFF, "before a ring reset");
+
+      kind = trial % 3;
+      length = random_between(4, 10);
+      case (kind)
+        0: words = {ring_header(random_between(1, 6), length, random_between(0, 2), random_between(0, 255))};
+        1: words = {ring_header(0, length, OPERATION_WRITE, random_between(8, 200))};
+        default: words = {ring_header(0, length, OPERATION_READ, random_between(8, 200))};
+      endcase
+      forwarded = {forwarded_header(words[0])};
+      for (int i = 0; i < length; i++) begin
+        words.push_back(random_word());
+        forwarded.push_back(kind == 2 ? 32'h0 : words[i + 1]);
+      end
+      edges_first = random_between(0, length - 1);
+      offset = 0.2 + trial * 9.6 / 11.0 + random_between(0, 50) / 1000.0;
+      hold = RESET_NS + random_between(0, 2500) / 100.0;
+
+      ring_raw = 1'b1;
+      fork
+        ring_request(words, -1, 1'b0, 1'b1, 1'b0, answer, found, intact);
+        begin
+          @(ring_header_sampled);
+          repeat (edges_first) @(posedge ring_clk);
+          #(offset);
+          ring_rst_n = 1'b0;
+          ring_reset_count++;
+          #(hold);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_raw = 1'b0;
+
+      // words sampled before the fall, and at most one more
+      sampled = edges_first + 1;
+      if (!found) begin
+        report_error($sformatf("ring reset %0d: no word of the packet was forwarded", trial));
+      end else begin
+        if (answer.size() < sampled || answer.size() > sampled + 1) begin
+          report_error($sformatf("ring reset %0d, %0.3f ns after the edge that sampled word %0d: %0d words forwarded", trial, offset, sampled - 1, answer.size()));
+        end
+        foreach (answer[i]) begin
+          if (i < forwarded.size() && answer[i] !== forwarded[i]) report_error($sformatf("ring reset %0d: forwarded word %0d is %h, expected %h", trial, i, answer[i], forwarded[i]));
+        end
+      end
+      ring_idle(2);
+      if (ring_returned_lengths.size() != 0) report_error($sformatf("ring reset %0d: %0d words forwarded after the reset before an idle cycle", trial, ring_returned_lengths[0]));
+      ring_flush();
+      $display("RESET ring reset %0d: %0.3f ns after a ring_clk edge, held %0.2f ns, packet of kind %0d cut after %0d words, %0d forwarded",
+               trial, offset, hold, kind, sampled, answer.size());
+
+      // traffic again
+      expected = {32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      masks = {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      expect_registers(REGISTER_CUTOFF_LO, expected, masks, $sformatf("after ring reset %0d", trial));
+      words = {ring_header(random_between(1, 6), 3, OPERATION_WRITE, REGISTER_CUTOFF_LO), random_word(), random_word(), random_word()};
+      ring_exchange(words);
+      ring_write_single(REGISTER_TABLE_MASK, 32'h5);
+      expect_register(REGISTER_TABLE_MASK, 32'h5, 32'hFFFF_FFFF, $sformatf("written after ring reset %0d", trial));
+    end
+    if (ring_output_changes == changes) report_error("the ring outputs never changed, so their monitor checked nothing");
+  endtask
+
+  // A compute reset just after a clk edge at which a list word came in (0), words
+  // moved on both streams (1), or a force word left (2). We wait for the step to
+  // start again first, because a reset while the configuration is still crossing
+  // sets LOST.
+  task automatic reset_at_traffic(int step, int point, real delay_ns);
+    longint deadline;
+    bit found;
+    bit ready_before;
+    bit valid_before;
+    found = 1'b0;
+    deadline = cycle + 20000;
+    while (first_input_cycle[step] < 0 && cycle < deadline) @(posedge clk);
+    wait_transfers_done("configuration sent again");
+    while (!found && cycle < deadline) begin
+      @(posedge clk);
+      case (point)
+        0: found = fab_in_valid && fab_in_ready && fab_in_data[127:125] == KIND_LIST1;
+        1: found = fab_in_valid && fab_in_ready && fab_out_valid && fab_out_ready;
+        default: found = fab_out_valid && fab_out_ready && fab_out_data[127:125] == KIND_FORCE;
+      endcase
+    end
+    if (!found) begin
+      report_error($sformatf("no clk edge for a compute reset of kind %0d came", point));
+      return;
+    end
+    #(delay_ns);
+    ready_before = fab_in_ready;
+    valid_before = fab_out_valid;
+    $display("RESET rst_n falls %0.3f ns after the clk edge of cycle %0d (kind %0d), with fab_in_ready %b and fab_out_valid %b",
+             delay_ns, cycle - 1, point, ready_before, valid_before);
+    rst_n_placed = 1'b1;
+    rst_n_delay_ns = 0.0;
+    reset_pulse(RESET_COMPUTE);
+    rst_n_delay_ns = 0.1;
+  endtask
+
+  task automatic test_reset_edges();
+    int point;
+    int changes;
+
+    begin_group("ring resets between ring_clk edges");
+    ring_resets_in_packets();
+    configure(case_cutoff, case_shift, case_eshift);
+    end_group();
+
+    // two resets in each step, then the step in full
+    begin_group("compute resets just after clk edges");
+    changes = fabric_port_changes;
+    for (int step = 0; step < step_total; step++) begin
+      step_released[step] = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+        point = 2 * step + round;
+        reset_at_traffic(step, point % 3, 0.01 + 0.035 * point);
+      end
+      wait_step_done(step, 60000);
+      print_step(step);
+      check_status(step, 32'h0, 32'h1F, 2'b00);
+    end
+    if (fabric_port_changes == changes) report_error("fab_in_ready and fab_out_valid never changed, so their monitor checked nothing");
+    end_group();
+  endtask
+
+  // ------------------------------------------------------------------
 
   // steps a run queues before it starts
   int plan_case_step [$];
@@ -2240,8 +2724,9 @@ module eam_cluster_tb;
       // The tile's own runs need the negative density terms of random coefficients and the
       // steps of saturation whose SAT flag comes from one saturating step of one tile.
       "extremes": names = {"extremes", "lowshift", "saturation"};
-      "cases": names = {"early", "junk", "lowshift", "highshift"};
+      "cases": names = {"short", "selfpairs", "early", "junk", "lowshift", "highshift"};
       "ring": names = {};
+      "flags": names = {"flags", "clamp"};
       default: names = {"workload"};
     endcase
 
@@ -2272,6 +2757,8 @@ module eam_cluster_tb;
         "resets": for (int k = 0; k < 3; k++) plan_step(k % case_steps, GAP_RANDOM, READY_RANDOM, 1'b0);
         "reload": for (int k = 0; k < 4; k++) plan_step(k % case_steps, GAP_NONE, READY_ALWAYS, 1'b0);
         "transfer": plan_step(0, GAP_NONE, READY_ALWAYS, 1'b0);
+        "reset_edges": for (int k = 0; k < 3; k++) plan_step(k % case_steps, GAP_RANDOM, READY_RANDOM, 1'b0);
+        "flags": ;
         default: for (int k = 0; k < case_steps; k++) plan_step(k, GAP_NONE, READY_ALWAYS, 1'b0);
       endcase
       first = step_total;
@@ -2287,6 +2774,8 @@ module eam_cluster_tb;
       if (test == "cases" || test == "short" || test == "extremes" || test == "selfpairs" || test == "interleave") begin
         for (int s = first; s < step_total; s++) run_step(s, 1'b1, 1'b1);
       end
+      if (test == "flags" && names[n] == "flags") test_flags_sat();
+      if (test == "flags" && names[n] == "clamp") test_flags_clamp();
     end
 
     case (test)
@@ -2297,7 +2786,8 @@ module eam_cluster_tb;
       "ring": test_ring();
       "resets": test_resets();
       "transfer": test_transfer();
-      "cases", "short", "extremes", "selfpairs", "interleave": ;
+      "reset_edges": test_reset_edges();
+      "cases", "short", "extremes", "selfpairs", "interleave", "flags": ;
       default: report_error($sformatf("unknown test %s", test));
     endcase
 
