@@ -565,6 +565,71 @@ foreach {endpoint insts} $paths {
   }
 }
 report_slack "hold swapped ($hold_swaps)"
+
+# hold: RVT on paths still under the margin
+# A path from one scan flop straight into the next one's SI has no SLVT cell
+# to give back, and run cluster-38's second ECO left two such pins 0.5 ps
+# short at FF. The path's LVT buffers and then its launching register go to
+# RVT, whose clock-to-output is slower, each kept only if the endpoint's hold
+# rises and the cell's setup slack stays above the margin (or does not fall
+# where it was below). The kit's RVT registers are read here for this alone.
+foreach {corner library} [list slow asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fast asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib] {
+  read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$library
+}
+proc rvt_register {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isSequential] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} other]} {
+    return ""
+  }
+  set master [$db findMaster $other]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$other]] == 0} {
+    return ""
+  }
+  return $master
+}
+set rvt_hold_swaps 0
+sta::find_timing -full_update
+set paths {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin_ui -sort_by_slack] {
+  set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+  set insts [path_insts $path_end]
+  if {$start ne "NULL"} {
+    lappend insts [$start getInst]
+  }
+  lappend paths [get_full_name [get_property $path_end endpoint]] $insts
+}
+foreach {endpoint insts} $paths {
+  set pin [get_pins -quiet $endpoint]
+  if {[llength $pin] == 0} {
+    set pin [get_ports $endpoint]
+  }
+  foreach inst $insts {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $hold_margin_ui} {
+      break
+    }
+    set master [rvt_flavour $inst]
+    if {$master eq ""} {
+      set master [rvt_register $inst]
+    }
+    if {$master eq ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    set before [inst_slack $inst max]
+    swap $inst $master "hold at $endpoint, RVT"
+    sta::find_timing -full_update
+    set after [inst_slack $inst max]
+    if {[get_property $pin slack_min] <= $hold || ($after < $setup_margin_ui && $after < $before)} {
+      swap $inst $old "undone: hold or setup"
+    } else {
+      incr rvt_hold_swaps
+    }
+  }
+}
+report_slack "hold to RVT ($rvt_hold_swaps)"
 close $log
 utl::info FLW 852 "vt swap: $swaps swaps logged in $::env(REPORTS_DIR)/vt_swap.log"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
