@@ -140,14 +140,18 @@ if {$mode eq "shift" && !$scan_free} {
 # Resets
 # While the router runs, rst_n changes within 200 ps of a rising edge of clk, since it gates
 # fab_in_ready and fab_out_valid at once: its paths to those two ports are timed as fabric paths.
-set_input_delay {*}[at_mean_arrival clk] -max 200 [get_ports rst_n]
+set reset_budget 200
+set_input_delay {*}[at_mean_arrival clk] -max $reset_budget [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
 # Into the registers both resets are taken as asynchronous: reset_sync asserts with them and releases
 # two edges later, and sync_2ff takes each into the other domain. The input has one compute cycle to
-# reach them, and an asynchronous change has no hold relation to either clock.
-set_max_delay $clk_period -ignore_clock_latency -from $resets -to [all_registers]
-set_false_path -hold -from $resets -to [all_registers]
+# reach them, and an asynchronous change has no hold relation to either clock. The bound counts from
+# the budgets' reference as the input delay does, so rst_n's adds its budget back.
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay [expr {$clk_period + $reset_budget}] -ignore_clock_latency -from [get_ports rst_n] -to $reset_ends
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $reset_ends
+set_false_path -hold -from $resets -to $reset_ends
 
 # Crossings between clk and ring_clk
 # The toggle handshake crosses through two-flop synchronizers and the transfer register holds its data

@@ -750,9 +750,10 @@ case analysis ``scan_en`` = 0                       func   6,684 pins      defin
                                                                            testbench runs with ``scan_en``
                                                                            low
 false path from ``scan_in[0..37]``                  func   38              ``make check-scan-ports``
-max delay from the resets                           both   6               reset scheme, sign-off's
-                                                                           crossing check
-hold false path from the resets                     both   6               the same
+max delay from the resets into registers           both   6               reset scheme, sign-off's
+(889 ps, and 1,089 ps from ``rst_n``, whose                                crossing check
+200 ps input delay it adds back)
+hold false path from the resets into registers      both   6               the same
 max delay ``ring_clk`` to ``clk``                   both   699 in func,    synchroniser and qualified
                                                            6,795 in shift  schemes, sign-off's crossing
                                                                            check

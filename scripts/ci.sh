@@ -49,6 +49,9 @@ section "cluster synthesis, placement and floorplan checks"
 make tile-place tile-abstract-placed
 make cluster-place cluster-check-floorplan cluster-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed
 
+section "clocks and endpoints in func and shift, and the cluster's reset paths"
+make check-mode-timing check-mode-timing-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed
+
 section "cluster constraints and taps before routing"
 signoff_run cluster-early signoff/cluster.toml -D tile_views=build/flow_tile/abstract_placed --early build/flow_cluster/results/asap7/eam_cluster/base/3_place.odb
 
