@@ -751,8 +751,7 @@ case analysis ``scan_en`` = 0                       func   6,684 pins      defin
                                                                            low
 false path from ``scan_in[0..37]``                  func   38              ``make check-scan-ports``
 max delay from the resets into registers           both   6               reset scheme, sign-off's
-(889 ps, and 1,089 ps from ``rst_n``, whose                                crossing check
-200 ps input delay it adds back)
+                                                                           crossing check
 hold false path from the resets into registers      both   6               the same
 max delay ``ring_clk`` to ``clk``                   both   699 in func,    synchroniser and qualified
                                                            6,795 in shift  schemes, sign-off's crossing
@@ -766,7 +765,9 @@ false paths across the clocks through ``scan_en``   flow   not counted     none
 setup false path from ``scan_in[0..37]``            flow   not counted     shift mode times their setup
 ==================================================  =====  ==============  ===============================
 
-The 6,684 pins held by the case analysis are 6,550 SE pins of scan flops, the
+The resets' bound is 889 ps, and 1,089 ps from ``rst_n``, whose 200 ps input
+delay counts from the same reference register and is added back. The 6,684
+pins held by the case analysis are 6,550 SE pins of scan flops, the
 SE pins of 122 clock gates and the ``scan_en`` pins of the 12 tiles. The three
 flow rows belong to the branch that the flow reads with ``CLUSTER_SCAN_FREE``,
 which leaves ``scan_en`` free so that its net is buffered. Sign-off never reads
