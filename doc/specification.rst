@@ -399,8 +399,9 @@ Step cycle count
 ----------------
 
 The workload measures the cycles of one 256-candidate step, from the cycle in
-which its first input word is accepted to the cycle in which its last force
-word is accepted, both counted, with a fabric that sends each word one cycle
+which its first input word is accepted (for an OWN record of atom 0 that
+waited in the input register, the cycle before it leaves the register) to the
+cycle in which its last force word is accepted, both counted, with a fabric that sends each word one cycle
 after the words it depends on. The OWN records and the pass-one list depend
 on nothing. A pass-two record depends on the F' of its atom; the candidates of
 other clusters are taken as known when this cluster's F' record of the same
