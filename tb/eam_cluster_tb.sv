@@ -923,9 +923,14 @@ module eam_cluster_tb;
     if (!ring_out_valid && ring_rises_in_reset > 0) ring_word_stopped = 1'b0;
   end
 
+  // Before the first ring_clk edge the outputs hold the registers' power-up state, which means nothing.
+  bit ring_clocked = 1'b0;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) ring_rises_in_reset++;
-    if (ring_out_valid) begin
+    if (!ring_clocked) begin
+      ring_clocked = 1'b1;
+    end else if (ring_out_valid) begin
       ring_current.push_back(ring_out_data);
     end else if (ring_current.size() > 0) begin
       ring_returned_lengths.push_back(ring_current.size());
