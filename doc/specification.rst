@@ -787,7 +787,9 @@ hold false path from ``tile_col``                   both   290             none 
 
 The tile's 3,229 pins are 3,201 SE pins of scan flops and the SE pins of 28
 clock gates. The tile's shift mode leaves ``scan_en`` free for the reason
-given above for the cluster, with the 480 ps budget of the tile's other ports.
+given above for the cluster, with the budget of the tile's other ports (480 ps,
+and -30 ps for ``-min`` from ``constraints/tile_shift.sdc``, which only
+sign-off's shift mode reads). The flow repairs ``scan_en``'s hold at 0 ps.
 ``tile_col`` is treated as static, and the cluster's netlist does tie every
 tile's ``tile_col`` pins to tie cells, but no check holds this.
 

@@ -50,11 +50,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Scan ports in func (scan_in[0..37] cut, since scan_en is held low), clock
-# and reset ports, and the other ports in shift: no easier than the fabric's
-# budget
+# and reset ports, and the other ports in shift. Of the inputs only rst_n is
+# timed here, whose assertion comes within 200 ps of a clk edge (interface,
+# section Cluster ports); no output is easier than the fabric's budget.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

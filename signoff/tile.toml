@@ -13,7 +13,7 @@ sdc = ["constraints/tile.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tile.sdc"]
+sdc = ["constraints/tile.sdc", "constraints/tile_shift.sdc"]
 
 # Scan flops and chains come from the flow, after synthesis
 [[inserted]]
