@@ -79,6 +79,8 @@ if {$step eq "timing"} {
   foreach library [setting [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]] {
     read_liberty $library
   }
+  # registers that the threshold swaps took to RVT, which the flow's libraries leave out
+  read_liberty [setting PLATFORM_DIR]/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
   read_db [need_file [setting PIN_MAP_DB] layout]
   read_spef [need_file [setting PIN_MAP_SPEF] parasitics]
   set ::env(SIGNOFF_MODE) func

@@ -6,6 +6,10 @@
 # those stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# registers that the threshold swaps took to RVT, which the flow's libraries leave out
+foreach {corner library} [list slow asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fast asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib] {
+  read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$library
+}
 source [file join [file dirname [info script]] layer_rc.tcl]
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb

@@ -17,9 +17,14 @@ foreach name {CLUSTER_SWAP_INPUT CLUSTER_SWAP_OUTPUT} {
 load_design $::env(CLUSTER_SWAP_INPUT).odb $::env(CLUSTER_SWAP_INPUT).sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-# the kit's RVT masters, for capture clock cells that vt_swap.tcl took to RVT
+# the kit's RVT masters, for the clock cells and registers that vt_swap.tcl
+# took to RVT, and the registers' Liberty, without which the timer's swap
+# callback stops the session
 if {[$db findMaster BUFx4_ASAP7_75t_R] eq "NULL"} {
   read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+foreach {corner library} [list slow asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fast asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib] {
+  read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$library
 }
 
 set path $::env(OBJECTS_DIR)/vt_swaps.txt
