@@ -1,0 +1,99 @@
+Runs tile-12 and cluster-39: both levels from an empty build folder
+===================================================================
+
+Both levels were built with ``make tile-final tile-abstract`` and ``make
+cluster-final`` from an empty ``build/`` on this machine, at the RTL and
+constraints of commit 2388cf1 (the compute flags' handshakes, the ring
+outputs from their registers, the ``rst_n`` gate of the fabric ports, the
+tile's shift mode with ``scan_en`` free), with the swap stage's RVT hold
+step of 21a8450 and the RVT register Liberty of afd123c. Twelve threads ran
+the cluster's back end on cores 0 to 11, eight the tile's.
+
+Stage times
+-----------
+
+=========================================  ==========  ===========
+stage                                      tile        cluster
+=========================================  ==========  ===========
+synthesis and floorplan                    2 min       2 min
+placement                                  4 min       4 min
+clock tree and its repair                  4 min       14 min
+global route and its repair                8 min       10 min
+detailed route                             35 min      80 min
+post-route ECO (extraction, routing)       none        57 min
+threshold swaps, final, GDS                3 min       see below
+timing views                               about 5 min none
+=========================================  ==========  ===========
+
+The tile took 55 minutes to its views. The cluster reached its routed
+layout 1 h 48 min after it started.
+
+A first cluster try stopped at the clock tree
+---------------------------------------------
+
+Its clock tree repair read -173 ps of setup on
+``u_reset_sync_compute.second_q``'s RESETN. The reset bound had become
+``set_max_delay -from $resets -to [all_registers]``, and a probe session on
+the tree's database showed why it bit::
+
+    rst_n (input port clocked by clk)  200.0  1038.6  input external delay
+    u_reset_sync_compute.second_q/RESETN      1108.0  data arrival time
+    889.0  max_delay   9.9 library recovery time  898.9 data required time
+    -209.1 slack (VIOLATED)
+
+The input delay counts from the budgets' reference register (838.6 ps of
+clock at SS in the probe's estimate), which ``-ignore_clock_latency`` does
+not remove, so the bound has always held the reference's latency, and the
+new 200 ps of ``rst_n`` came on top. The bound from ``rst_n`` adds its
+budget back (1,089 ps), the ends are named as the registers' data and
+asynchronous pins, and the run started again from synthesis (2388cf1).
+
+Cluster run 39
+--------------
+
+==================================  ==============================================
+stage                               result
+==================================  ==============================================
+clock tree repair                   setup -26.2 ps against the 40 ps margin on
+                                    67 endpoints, hold +10.0 ps after 5,193
+                                    hold buffers
+global route                        no overflow; setup 0.6 ps short of the 40 ps
+                                    margin, hold +10.0 ps after 514 hold buffers
+detailed route                      17,413 violations after pass 0, 0 after
+                                    pass 7
+post-route ECO                      280 hop buffers at tile inputs over 80 ps,
+                                    13 clock twins, no chain end to move;
+                                    1,378 violations after pass 0, 0 after
+                                    pass 7
+extracted, threshold swap stage     setup -18.5 ps, hold -4.9 ps, 5 slew
+                                    violations; after 5 slew, 17 setup and 11
+                                    hold swaps: setup +17.7 ps, hold +3.2 ps
+==================================  ==============================================
+
+The hold step's SLVT cells to give back were none: the misses were scan
+paths between neighbouring flops and two data paths, where the new RVT step
+took seven hold buffers, an inverter and four scan registers to RVT. The
+first attempt of ``vt_apply.tcl`` then stopped in the timer's swap callback
+on the first RVT register, since the flow reads no RVT register Liberty;
+the stage now reads it, as do the final report and the pin map (afd123c).
+
+Tile run 12
+-----------
+
+The tile's layout figures equal run tile-09's (setup +0.9 ps at SS, hold
++8.6 ps at FF, 7,524 um2 of cells). Its full sign-off now times shift mode
+with ``scan_en`` free: 16,755 timed endpoints where 13,526 were, since the
+registers behind the 28 clock gates are clocked in shift. Two faults came
+out on the way, and ``signoff run signoff/tile.toml --record`` then said
+SIGNOFF PASS with 27 checks passed (2db741f):
+
+- The sdc check asked for the limits' -30 ps ``-min`` delay on ``scan_en``
+  in shift, where the SDC gave 0 ps. Its worst hold at FF in shift was
+  +30.7 ps, so ``constraints/tile_shift.sdc`` gives sign-off's shift mode
+  the -30 ps (+0.7 ps); the flow reads ``tile.sdc`` alone and its layout
+  stays as it is.
+- The gate simulation starts from random and from ones, and the bench's
+  ring collector took the ring outputs' power-up state, before the first
+  ``ring_clk`` edge, for a forwarded word. Every later packet compared one
+  word off (652 mismatches from the first packet on). The collector starts
+  at the first edge (103f8c2).
