@@ -166,6 +166,7 @@ set text [sta::redirect_string_end]
 set unconstrained 0
 set listed 0
 set behind_false_path 0
+set skipped 0
 foreach line [split $text \n] {
     if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
         incr unconstrained $count
@@ -179,6 +180,12 @@ foreach line [split $text \n] {
             incr behind_false_path
             continue
         }
+        # endpoints that the caller names, by a regular expression, as having no path in this build
+        if {[info exists ::env(CHECK_SKIP_ENDPOINTS)] && $::env(CHECK_SKIP_ENDPOINTS) ne ""
+            && [regexp $::env(CHECK_SKIP_ENDPOINTS) $name]} {
+            incr skipped
+            continue
+        }
         if {$listed - $behind_false_path <= 10} {
             puts "  unconstrained $name"
         }
@@ -190,7 +197,10 @@ if {$listed != $unconstrained} {
     utl::error FLW 945 "mode timing: check_setup counted $unconstrained unconstrained endpoints and listed $listed"
 }
 puts [format "shown %-14s %6d  %s" cut_ports $behind_false_path "unconstrained endpoints reached only from the cut ports ($::env(CHECK_CUT_PORTS))"]
-set unconstrained [expr {$unconstrained - $behind_false_path}]
+if {[info exists ::env(CHECK_SKIP_ENDPOINTS)] && $::env(CHECK_SKIP_ENDPOINTS) ne ""} {
+    puts [format "shown %-14s %6d  %s" skipped $skipped "unconstrained endpoints matching $::env(CHECK_SKIP_ENDPOINTS), not counted in this build"]
+}
+set unconstrained [expr {$unconstrained - $behind_false_path - $skipped}]
 if {$checked} {
     record unconstrained $unconstrained "unconstrained endpoints"
 } else {

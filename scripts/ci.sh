@@ -50,7 +50,8 @@ make tile-place tile-abstract-placed
 make cluster-place cluster-check-floorplan cluster-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed
 
 section "clocks and endpoints in func and shift, and the cluster's reset paths"
-make check-mode-timing check-mode-timing-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed
+make check-mode-timing check-mode-timing-bad CLUSTER_TILE_VIEWS=$PWD/build/flow_tile/abstract_placed \
+    'MODE_TIMING_CLUSTER_SKIP=^scan_out\[([0-9]|[12][0-9]|3[01])\]$$'
 
 section "cluster constraints and taps before routing"
 signoff_run cluster-early signoff/cluster.toml -D tile_views=build/flow_tile/abstract_placed --early build/flow_cluster/results/asap7/eam_cluster/base/3_place.odb

@@ -892,7 +892,10 @@ foreach {check min_max} {setup max hold min} {
   lassign [dict get $worst $check] slack start end from to
   say [format "  %-5s %9.1f  %d violating endpoints, worst %s > %s" $check $slack $violations $start $end]
   set kind [kind_of $from $to]
-  if {$kind ne "" || $from eq "" || $to eq ""} {
+  if {$from eq "" && $to eq "" && [tile_of $start] ne "" && [tile_of $start] eq [tile_of $end]} {
+    # A path that never leaves one tile is the tile's own, which its sign-off times.
+    say [format "        inside %s, with no tile pin on the way" [tile_of $start]]
+  } elseif {$kind ne "" || $from eq "" || $to eq ""} {
     row $kind $from $to $check $slack "design $check"
   }
   if {$slack < 0 || $violations > 0} {

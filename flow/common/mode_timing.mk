@@ -20,8 +20,13 @@ MODE_TIMING_CLUSTER_ORFS = $(subst NUM_CORES=4,NUM_CORES=2,$(subst WORK_HOME=$(C
 # SI pins, so the endpoints that only they reach are shown and not counted.
 MODE_TIMING_TILE_CUT :=
 MODE_TIMING_CLUSTER_CUT := scan_in*
+# CI reads the cluster with the placed tile's views, where the row chains are not yet stitched and
+# the tiles drive scan_out low, so it names the cluster's row chain outputs in MODE_TIMING_CLUSTER_SKIP,
+# a regular expression.
+MODE_TIMING_TILE_SKIP :=
+MODE_TIMING_CLUSTER_SKIP ?=
 mode_timing_run = env SIGNOFF_MODE=$(3) CHECK_DB=$(MODE_TIMING_$(1)_DB) CHECK_SDC=$(2) $(5) \
-    CHECK_CUT_PORTS="$$(test $(3) = func && echo '$(MODE_TIMING_$(1)_CUT)')" \
+    CHECK_CUT_PORTS="$$(test $(3) = func && echo '$(MODE_TIMING_$(1)_CUT)')" CHECK_SKIP_ENDPOINTS='$(MODE_TIMING_$(1)_SKIP)' \
     timeout 1800 $(MODE_TIMING_$(1)_ORFS) run RUN_SCRIPT=$(MODE_TIMING_SCRIPT) RUN_LOG_NAME_STEM=$(4)
 
 .PHONY: check-mode-timing check-mode-timing-bad
