@@ -97,3 +97,31 @@ SIGNOFF PASS with 27 checks passed (2db741f):
   ``ring_clk`` edge, for a forwarded word. Every later packet compared one
   word off (652 mismatches from the first packet on). The collector starts
   at the first edge (103f8c2).
+
+Sign-off and own checks of run 39
+---------------------------------
+
+A first full ``signoff run signoff/cluster.toml --record`` passed every
+check that reported before DRC and failed the slack check on one item only:
+the pending row for hold in shift mode at FF named nothing that failed,
+since run 39 meets hold (+3.2 ps at FF in both modes). The row for the
+missing record row would have been stale as well under ``--record``. Both
+rows were removed and the run was started again during its DRC.
+
+=============================  ===================================================
+check                          run 39
+=============================  ===================================================
+setup at SS                    +17.7 ps in func (``u_output.fab_out_data[63]``),
+                               +2,372 ps in shift
+hold at FF                     +3.2 ps in both modes
+                               (``g_port[2].u_port.coef_data[10]`` SI)
+scan shift                     40 of 40 chains (``scripts/scan_shift.py``, 3,345 s
+                               of simulation)
+layout checks                  pass; SLVT 13.62%, channels 6.05 to 9.67 um
+scan ports                     pass on both netlists
+pin map                        regenerated and checked
+hand-off views                 built; ``make check-handoff`` fails its model item
+flat timing, func, SS          every hop and the whole design close; clk spread
+                               105.7 ps against 100 ps
+flat timing, func, FF          pass (hold +3.2 ps, spread 68.7 ps)
+=============================  ===================================================

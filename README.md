@@ -12,68 +12,70 @@ clock. The atom tile (`eam_tile`) is hardened once and placed in every tile
 position of the cluster (`eam_cluster`), which holds the spine, the six SRAMs
 and a four-row, three-column tile array (`COLUMNS` is 3).
 
-![floorplan of run cluster-34, 526.61 x 365.04 um: twelve tiles, the spine with its six SRAMs, and the notch](doc/cluster_layout.png)
+![floorplan of run cluster-39, 526.61 x 365.04 um: twelve tiles, the spine with its six SRAMs, and the notch](doc/cluster_layout.png)
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS, run tile-09, bcdd2ad; again at
-da136d1). The last signed-off cluster is run cluster-34 (fa4a0ff, `make
-cluster-34`, `signoff/cluster_eco.toml`); `rtl/` has moved past it by the
-three changes in the specification's record of changes. `make
-cluster-final` builds `rtl/` in one flow: run cluster-38 is not signed off,
-with hold at FF 0.5 ps short on two scan inputs after its post-route ECO
-(`runs/cluster-38-one-flow.rst`).
+Both levels were built from an empty build folder in this state: the tile
+as run tile-12 and the cluster as run cluster-39 (`runs/cluster-39-rebuild.rst`),
+with the compute flags' handshakes, the ring outputs from their registers,
+the `rst_n` gate of the fabric ports timed as a fabric path and the tile's
+shift mode timing every register. The tile's full sign-off of this state is
+SIGNOFF PASS with 27 checks passed and its record row (2db741f). Run cluster-39's full sign-off is not finished when this was written: every check that had reported passed (slack, electrical, clocks, crossings, equivalence, bench, coverage, gate simulation, mutants, routing, IR drop, LVS and the rest), with DRC still running; the run before it failed only on the two pending rows that run 39 no longer needed, which are removed. The
+last cluster signed off before this state is run cluster-34 (fa4a0ff).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| step cycles (`bench_step_cycles`) | at most 2,150 | 2,137 | 4472aa5, `signoff run --only bench` (16 of 16 items); tile-09 |
+| step cycles (`bench_step_cycles`) | at most 2,150 | 2,137 | 103f8c2, `signoff run --only bench`; tile-12 |
 | lookup round trip, farthest tile | at most 12 cycles | 9 (tile (3,2); 7 in row 0) | 27f6a9f, `tb/check_lookup.py` |
-| tile setup at SS, 889 ps, 27 ps uncertainty, 5% OCV | 0 ps | +0.9 ps | bcdd2ad, tile-09 |
-| tile hold at FF, 8 ps uncertainty | 0 ps | +8.6 ps | bcdd2ad, tile-09 |
-| tile utilization, outline | 58%; at most 12,400 um2 | 58.0% placed, 62.5% routed; 12,191 um2 | bcdd2ad, tile-09 |
-| tile clock slew at TT | 60 ps | 50 ps (241 ps insertion, 37 ps skew) | bcdd2ad, tile-09 |
-| tile IR drop, DRC, LVS, routing, equivalence, gate simulation | 1.0%; clean | 0.23%; clean | bcdd2ad, tile-09 |
-| tile SLVT share, routing layers | at most 25%; M6 | 1.2%; M2 to M6 | bcdd2ad, tile-09 |
-| tile cells | 22,000 estimated | 54,714 logic cells | bcdd2ad, tile-09 |
-| mutants, coverage | 85% and 70%; 90% | tile 100% and 95%; cluster 48 caught, 2 equivalent, 2 survivors (`u_output.push_row[5]`, an operand buffer's read pointer bit, whose conditions `make check-survivors` watches in every run); 100% of lines and branches | bcdd2ad, tile-09; a18d16b, `signoff run --only mutants` |
-| cluster setup at SS | 0 ps | +4.5 ps, run 34 (signed off); run 38: every setup item of sign-off passes, +23.5 ps on the swap stage's extraction | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster hold at FF | 0 ps | +4.5 ps, run 34; run 38: every hold item passes, +0.2 ps on the swap stage's extraction | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster slew and capacitance | Liberty's limits, the tile views' input bounds | met, run 34 (old views without bounds); met, run 38 after its ECO (104 tile inputs over 100 ps at SS before it) | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster clock slew at TT | 60 ps | 51.5 ps, run 34; run 38: 67.1 ps on four pins after its ECO (81.0 ps on eight before) | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster port-register skew | 44 ps | 31.7 ps at SS | fa4a0ff, cluster-34 |
-| cluster IR drop (static) | 2.0% | 1.13% VDD, 0.97% VSS, run 34; passes, run 38 | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster power, workload at TT | reported | 88.3 mW, run 34; 87.1 mW, run 38 | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster DRC, LVS, routing | clean | clean, run 34; DRC, LVS and routing clean on run 38 after its ECO | fa4a0ff, cluster-34; 6dc5f71, cluster-38 |
-| cluster global route | no overflow | none, 10% derating | 9e32b58, cluster-38 |
-| cluster outline, channels | at most 195,000 um2; at most 10 um | 192,233 um2; 6.05 to 9.67 um | fa4a0ff, cluster-34 |
-| cluster SLVT share | at most 25% | 14.34%, run 34; 14.97%, run 38 | fa4a0ff, cluster-34; 6dc5f71, cluster-38; `make check-layout-cluster` |
-| cluster cells | 24,000 estimated | 29,212 logic cells | fa4a0ff, cluster-34 |
-| scan chains of the cluster | every chain shifts | 40 of 40 | fa4a0ff, cluster-34, `scripts/scan_shift.py` |
-| every tile hop, flat | 0 ps | every hop closes at SS and FF in both modes (SS setup +33.4 ps, FF hold +8.7 ps) | b178bf0, cluster-33 (run 34's layout), `scripts/flat_timing.sh` |
-| compute-domain skew, flat | 100 ps | 85.9 ps at SS, 54.7 ps at FF | b178bf0, cluster-33 |
-| hierarchical against flat slack | within 5 ps | hierarchical optimistic by up to 48.5 ps setup and 75.2 ps hold at SS (38.7 ps of the hold from a flat reading fault, now fixed) | e1d4e1a and 4472aa5, `make check-hier-flat` on run 34 |
+| tile setup at SS, 889 ps, 27 ps uncertainty, 5% OCV | 0 ps | +0.9 ps | 2db741f, tile-12 |
+| tile hold at FF, 8 ps uncertainty | 0 ps | +0.7 ps, on scan_en in shift at its -30 ps budget (+8.6 ps on every other path) | 2db741f, tile-12 |
+| tile utilization, outline | 58%; at most 12,400 um2 | 58.0% placed, 62.5% routed; 12,191 um2 | 2db741f, tile-12 |
+| tile IR drop, DRC, LVS, routing, equivalence, gate simulation | 1.0%; clean | clean, every item passes | 2db741f, tile-12 |
+| tile cells | 22,000 estimated | 54,714 logic cells | 2db741f, tile-12 |
+| mutants, coverage | 85% and 70%; 90% | tile 100% and 95%; cluster: every mutant in the changed modules caught, 2 survivors as before (`u_output.push_row[5]`, an operand buffer's read pointer bit, whose conditions `make check-survivors` watches); 100% of lines and branches | 2db741f, tile-12; 103f8c2, `signoff run --only mutants` |
+| cluster setup at SS | 0 ps | +17.7 ps in func (`u_output.fab_out_data[63]`), +2,372 ps in shift; every setup item of sign-off passes | afd123c, cluster-39 |
+| cluster hold at FF | 0 ps | +3.2 ps in both modes (`g_port[2].u_port.coef_data[10]` SI), after the swap stage took seven hold buffers, an inverter and four scan registers to RVT | afd123c, cluster-39 |
+| cluster slew, capacitance, clock slew at TT | Liberty's limits, the tile views' bounds; 60 ps | every electrical and clock item of sign-off passes (280 hop buffers at tile inputs over 80 ps and 13 clock twins from the post-route ECO) | afd123c, cluster-39 |
+| cluster port-register skew | 44 ps | passes (sign-off's clocks check) | afd123c, cluster-39 |
+| cluster IR drop (static), power | 2.0%; reported | passes; power reported by sign-off's power check | afd123c, cluster-39 |
+| cluster DRC, LVS, routing | clean | LVS and routing clean; DRC running | afd123c, cluster-39 |
+| cluster global route | no overflow | none, 10% derating | afd123c, cluster-39 |
+| cluster outline, channels | at most 195,000 um2; at most 10 um | 192,233 um2; 6.05 to 9.67 um | afd123c, cluster-39 |
+| cluster SLVT share | at most 25% | 13.62% | afd123c, cluster-39, `make check-layout-cluster` |
+| scan chains of the cluster | every chain shifts | 40 of 40 | afd123c, cluster-39, `scripts/scan_shift.py` |
+| clocked registers, constrained endpoints, `rst_n` to the fabric ports timed | every mode of both levels | every item passes | 2388cf1, `make check-mode-timing` (placed tile, synthesized cluster) |
+| every tile hop, flat; compute-domain skew, flat | 0 ps; 100 ps | func at SS: every hop closes (setup +31.4 ps, hold +12.8 ps), the whole design +0.9 ps setup and +9.1 ps hold, skew 105.7 ps (a miss); func at FF passes (hold +3.2 ps, skew 68.7 ps); shift mode not finished | afd123c, cluster-39, `scripts/flat_timing.sh` |
+| hierarchical against flat slack | within 5 ps | not run on run 39; on run 34 the hierarchical side was optimistic by up to 48.5 ps setup and 75.2 ps hold at SS | `make check-hier-flat` |
 
 Runs and their records are in `runs/`, sign-off's record rows in
 `runs/signoff.csv`.
 
 ### Closed
-- Both levels' RTL, testbench, model, mutants and coverage; the tile signed
-  off; run cluster-34 signed off.
+- Both levels' RTL, testbench, model, mutants and coverage; run cluster-34
+  signed off.
+- The compute flags reach STATUS by handshake at every gap and `ring_clk`
+  phase (bench run `flags`); the ring outputs change only at `ring_clk`
+  edges and the fabric ports' reset gate is a timed path (bench run
+  `reset_edges`, `make check-mode-timing`).
 - Scan port constraints by mode with a structural proof, every exception
   listed with its proof, one port budget reference, tile views at input
   transition bounds, calibrated estimates, a post-route ECO that keeps
-  unchanged wires.
+  unchanged wires, hold by threshold swaps to RVT after routing.
 - Hand-off views with checks (`doc/handoff.rst`), pin map, integration
   notes.
 
 ### Open (`signoff/pending`)
-- Run 38: hold at FF -0.5 ps on two scan inputs; no record row.
-- Hierarchical against flat slack: up to 48.5 ps setup optimistic at SS
-  (`runs/tile-view-derates.rst`).
-- Flat timing and scan shift not run on run 38; `make signoff` not rebuilt
-  from empty on the one flow.
+- Flat compute-domain skew at SS: 105.7 ps against 100 ps on run 39 (tile
+  flops 635.1 to 721.1 ps, spine flops 615.4 to 669.0 ps); shift-mode flat
+  timing not run.
+- Hierarchical against flat slack: not run on run 39; up to 48.5 ps setup
+  optimistic at SS on run 34 (`runs/tile-view-derates.rst`).
+- The hand-off Liberty model: 508 of 535 port checks within 5 ps of a
+  netlist session, the largest +24.9 ps (`fab_in_data[120]` hold), and the
+  committed flat port paths it is compared with come from run 34.
 - Cluster size above the estimate: 29,212 spine cells against 24,000, tiles
-  54,714 against 22,000.
+  54,714 against 22,000 (the estimate is the specification's).
 
 ## Building and testing
 
@@ -83,16 +85,17 @@ The test command, which `.ci/run` calls, is
 
 It runs the model tests, the bench with coverage, the survivor probes, the
 mutants, the flow through placement with its checks and `signoff run --early`
-on both levels (passed in a fresh clone at 56bad2b, 44 min).
+on both levels, and `make check-mode-timing` with its bad inputs (the fresh-clone run of 2388cf1 to afd123c stopped at this new check, fixed in the next commit; not yet run to its end on the last commit).
 
 | target | what it does |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff run` on each, and every own check (hours) |
 | `make tile-final`, `make cluster-final` | one level from `rtl/` through routing and GDS; the cluster's post-route ECO (`post_route_eco.tcl`) and threshold swaps (`vt_swap.tcl`, `vt_apply.tcl`) are stages of it |
-| `make cluster-34` | run cluster-34, the last cluster signed off before this flow, from its own commit's tree in `build/cluster-34/src`; `signoff/cluster_eco.toml` signs it off |
+| `make cluster-34` | run cluster-34, the last cluster signed off before this flow, from its own commit's tree in `build/cluster-34/src`; `signoff/cluster_eco.toml` signs it off at commit af0f84f (later commits name the new flag handshake in the shared crossing list) |
 | `make handoff`, `make check-handoff`, `make check-handoff-bad` | the hand-off views of both levels in `build/handoff` (`doc/handoff.rst`), their checks and the checks' bad copies |
 | `make pin-map`, `make check-pin-map`, `make check-pin-map-bad` | `doc/pin_map.rst` from the routed layout, its check and bad copies |
 | `make check-scan-ports`, `make check-scan-ports-bad` | the structural proof behind the func-mode false path on the scan inputs |
+| `make check-mode-timing`, `make check-mode-timing-bad` | every register clocked and every endpoint constrained in both modes of both levels, and `rst_n`'s paths to the fabric ports timed |
 | `make check-hier-flat`, `make check-hier-flat-bad` | hierarchical sign-off slack against flat timing at every tile boundary |
 | `make check-survivors`, `make check-bench-bad` | the survivors' condition probes; the bench on RTL copies with one defect each |
 | `make check-layout-tile`, `make check-layout-cluster`, `make check-layout-bad` | the layout checks and their bad inputs |
