@@ -65,6 +65,8 @@ second rising edge of ``ring_clk`` after the fall; until then the node forwards
 whole words as without the reset. ``ring_out_data`` is 0 while
 ``ring_out_valid`` is low, except in the cycle after a reset clears
 ``ring_out_valid``, when it holds the word that the node would have forwarded.
+Before the first rising edge of ``ring_clk`` after power-up, both hold the
+registers' power-up state.
 
 After ``ring_rst_n`` rises, the node stays in reset for two ``ring_clk`` edges
 and then decodes a header only after an idle cycle. The ring master must
