@@ -106,7 +106,10 @@ check that reported before DRC and failed the slack check on one item only:
 the pending row for hold in shift mode at FF named nothing that failed,
 since run 39 meets hold (+3.2 ps at FF in both modes). The row for the
 missing record row would have been stale as well under ``--record``. Both
-rows were removed and the run was started again during its DRC.
+rows were removed and the run was started again during its DRC. The second
+run says SIGNOFF PASS with 29 checks passed and writes the record row
+(DRC 4,841 s of its 83 min, with flat timing, the own checks and CI beside
+it on the other cores).
 
 =============================  ===================================================
 check                          run 39
@@ -124,4 +127,11 @@ hand-off views                 built; ``make check-handoff`` fails its model ite
 flat timing, func, SS          every hop and the whole design close; clk spread
                                105.7 ps against 100 ps
 flat timing, func, FF          pass (hold +3.2 ps, spread 68.7 ps)
+flat timing, shift, SS         every hop closes; spread 105.7 ps
+hierarchical against flat      optimistic by up to 14.9 ps setup and 65.4 ps
+                               hold at SS, 10.2 and 36.4 ps at FF
 =============================  ===================================================
+
+The design's worst setup path at SS, +0.9 ps, never leaves tile (2,0), and
+flat timing failed its boundary item on it until the script took such a
+path as the tile's own (the commit after afd123c).

@@ -48,4 +48,4 @@ cluster-36,cluster,4703dd6,grt,-26.0,-292,10.0,0,,,rtl/ with the absent slots an
 cluster-37,cluster,c9f3012,grt,-39.5,-183,10.0,0,,,late select of fab_out_ready in u_output; calibrated layer RC; SETUP_SLACK_MARGIN 40 given on make's command line; trial to global route (old tile views): every path 0 ps or more but 8 scan_in paths into tile (3,0) in the flow's free scan_en mode (which func sign-off cuts); 14 endpoints under the 40 ps margin; 5286 hold buffers at the tree and 802 at global route; no overflow
 cluster-38,cluster,9e32b58,route,23.7,0,0.3,0,0,,make cluster-final from rtl/ (absent slots, port gates, late select) with the tile views at their transition bounds, calibrated estimates and a 40 ps setup margin before routing: setup +40.4 ps and hold +10.0 ps at global route with no overflow; detailed routing clean after 7 passes (1 h 35 min); +23.7 ps setup and +0.3 ps hold at the swap stage's extraction (no swap needed); sign-off (stopped during DRC): every setup and hold item passes in both modes, LVS routing IR power equiv bench coverage mutants pass; fails electrical (104 tile inputs over the views' 100 ps bound), crossings (chain 38 ending on a synchroniser's first stage; two unlisted groups since listed), clocks (eight word_q clock pins 81 ps at TT); post-route ECO at 6dc5f71 (279 hop buffers, chain end, clock twin; 564 nets routed with every other wire kept, 1088 violations after pass 0, clean after pass 7): +23.5 ps setup and +0.2 ps hold at the swap stage; full sign-off --record: everything reported passes but clocks (four word_q clock pins 67.1 ps at TT); DRC still running when recorded; layout checks pass (SLVT 14.97%)
 tile-12,tile,2db741f,final,0.9,0,0.7,0,0,7524,make tile-final tile-abstract from an empty build folder (8abf372's tile RTL and flow; tile.sdc's shift mode leaves scan_en free): 55 min to the views; layout figures equal to tile-09's; full sign-off: shift mode now times the registers behind the 28 clock gates (16755 timed endpoints for 13526); scan_en's -30 ps -min budget in shift from constraints/tile_shift.sdc (+0.7 ps)
-cluster-39,cluster,afd123c,final,17.7,0,3.2,0,0,,make cluster-final from an empty build folder (flag handshakes, registered ring outputs, rst_n gate of the fabric ports): global route setup 0.6 ps short of the 40 ps margin and hold +10.0 ps with no overflow; detailed route clean after 7 passes (80 min); post-route ECO (280 hop buffers, 13 clock twins) clean after 7 passes (57 min); swap stage at its extraction: -18.5/-4.9 ps routed, +17.7/+3.2 ps after 5 slew, 17 setup and 11 hold swaps (4 scan registers to RVT)
+cluster-39,cluster,afd123c,final,17.7,0,3.2,0,0,5875,make cluster-final from an empty build folder (flag handshakes, registered ring outputs, rst_n gate of the fabric ports): global route setup 0.6 ps short of the 40 ps margin and hold +10.0 ps with no overflow; detailed route clean after 7 passes (80 min); post-route ECO (280 hop buffers, 13 clock twins) clean after 7 passes (57 min); swap stage at its extraction: -18.5/-4.9 ps routed, +17.7/+3.2 ps after 5 slew, 17 setup and 11 hold swaps (4 scan registers to RVT); full sign-off --record: SIGNOFF PASS, 29 passed

@@ -1,4 +1,18 @@
 name,figure,value
+cluster,bench_step_cycles,2137
+cluster,cell_area_um2,5875.35
+cluster,core_area_um2,190953
+cluster,die_area_um2,192233
+cluster,excepted_endpoints,16168
+cluster,exceptions,9
+cluster,hold_slack_ns,0.003186
+cluster,max_delays_ns,22.178
+cluster,period_ns,0.889
+cluster,power_mw,87.2865
+cluster,setup_slack_ns,0.017735
+cluster,synth_cells,30511
+cluster,timed_endpoints,42541
+cluster,wire_length_um,456475
 cluster_eco,bench_step_cycles,2137
 cluster_eco,cell_area_um2,6108
 cluster_eco,core_area_um2,190953

@@ -21,8 +21,12 @@ as run tile-12 and the cluster as run cluster-39 (`runs/cluster-39-rebuild.rst`)
 with the compute flags' handshakes, the ring outputs from their registers,
 the `rst_n` gate of the fabric ports timed as a fabric path and the tile's
 shift mode timing every register. The tile's full sign-off of this state is
-SIGNOFF PASS with 27 checks passed and its record row (2db741f). Run cluster-39's full sign-off is not finished when this was written: every check that had reported passed (slack, electrical, clocks, crossings, equivalence, bench, coverage, gate simulation, mutants, routing, IR drop, LVS and the rest), with DRC still running; the run before it failed only on the two pending rows that run 39 no longer needed, which are removed. The
-last cluster signed off before this state is run cluster-34 (fa4a0ff).
+SIGNOFF PASS with 27 checks passed and its record row (2db741f). Run cluster-39's full sign-off,
+`signoff run signoff/cluster.toml --record`, is SIGNOFF PASS with 29 checks
+passed and its record row, at 9531a2f's pending list; the tile's run is read by
+its levels check. Flat timing closes every path in both modes at SS and in
+func at FF but misses the 100 ps flat clock spread at SS (105.7 ps), and the
+hierarchical comparison and the hand-off model's check stand open below.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -37,23 +41,23 @@ last cluster signed off before this state is run cluster-34 (fa4a0ff).
 | cluster setup at SS | 0 ps | +17.7 ps in func (`u_output.fab_out_data[63]`), +2,372 ps in shift; every setup item of sign-off passes | afd123c, cluster-39 |
 | cluster hold at FF | 0 ps | +3.2 ps in both modes (`g_port[2].u_port.coef_data[10]` SI), after the swap stage took seven hold buffers, an inverter and four scan registers to RVT | afd123c, cluster-39 |
 | cluster slew, capacitance, clock slew at TT | Liberty's limits, the tile views' bounds; 60 ps | every electrical and clock item of sign-off passes (280 hop buffers at tile inputs over 80 ps and 13 clock twins from the post-route ECO) | afd123c, cluster-39 |
-| cluster port-register skew | 44 ps | passes (sign-off's clocks check) | afd123c, cluster-39 |
-| cluster IR drop (static), power | 2.0%; reported | passes; power reported by sign-off's power check | afd123c, cluster-39 |
-| cluster DRC, LVS, routing | clean | LVS and routing clean; DRC running | afd123c, cluster-39 |
+| cluster port-register skew | 44 ps | passes (sign-off's clocks check, 16 of 16 items) | afd123c, cluster-39 |
+| cluster IR drop (static), power | 2.0%; reported | passes; 87.3 mW for the workload at TT | afd123c, cluster-39 |
+| cluster DRC, LVS, routing | clean | clean | afd123c, cluster-39 |
 | cluster global route | no overflow | none, 10% derating | afd123c, cluster-39 |
 | cluster outline, channels | at most 195,000 um2; at most 10 um | 192,233 um2; 6.05 to 9.67 um | afd123c, cluster-39 |
 | cluster SLVT share | at most 25% | 13.62% | afd123c, cluster-39, `make check-layout-cluster` |
 | scan chains of the cluster | every chain shifts | 40 of 40 | afd123c, cluster-39, `scripts/scan_shift.py` |
 | clocked registers, constrained endpoints, `rst_n` to the fabric ports timed | every mode of both levels | every item passes | 2388cf1, `make check-mode-timing` (placed tile, synthesized cluster) |
-| every tile hop, flat; compute-domain skew, flat | 0 ps; 100 ps | func at SS: every hop closes (setup +31.4 ps, hold +12.8 ps), the whole design +0.9 ps setup and +9.1 ps hold, skew 105.7 ps (a miss); func at FF passes (hold +3.2 ps, skew 68.7 ps); shift mode not finished | afd123c, cluster-39, `scripts/flat_timing.sh` |
-| hierarchical against flat slack | within 5 ps | not run on run 39; on run 34 the hierarchical side was optimistic by up to 48.5 ps setup and 75.2 ps hold at SS | `make check-hier-flat` |
+| every tile hop, flat; compute-domain skew, flat | 0 ps; 100 ps | every hop and the whole design close in func and shift at SS (setup +0.9 ps inside tile (2,0), hold +9.1 ps) and in func at FF (hold +3.2 ps); skew 105.7 ps at SS (a miss), 68.7 ps at FF; shift at FF not run to its end | afd123c, cluster-39, `scripts/flat_timing.sh` |
+| hierarchical against flat slack | within 5 ps | optimistic by up to 14.9 ps setup and 65.4 ps hold at SS (5,465 of 10,630 paths beyond 5 ps), 10.2 and 36.4 ps at FF; the worst hold hops keep over 300 ps of slack | afd123c, cluster-39, `make check-hier-flat` |
 
 Runs and their records are in `runs/`, sign-off's record rows in
 `runs/signoff.csv`.
 
 ### Closed
-- Both levels' RTL, testbench, model, mutants and coverage; run cluster-34
-  signed off.
+- Both levels' RTL, testbench, model, mutants and coverage; the tile and
+  run cluster-39 signed off (SIGNOFF PASS with record rows).
 - The compute flags reach STATUS by handshake at every gap and `ring_clk`
   phase (bench run `flags`); the ring outputs change only at `ring_clk`
   edges and the fabric ports' reset gate is a timed path (bench run
@@ -67,10 +71,11 @@ Runs and their records are in `runs/`, sign-off's record rows in
 
 ### Open (`signoff/pending`)
 - Flat compute-domain skew at SS: 105.7 ps against 100 ps on run 39 (tile
-  flops 635.1 to 721.1 ps, spine flops 615.4 to 669.0 ps); shift-mode flat
-  timing not run.
-- Hierarchical against flat slack: not run on run 39; up to 48.5 ps setup
-  optimistic at SS on run 34 (`runs/tile-view-derates.rst`).
+  flops 635.1 to 721.1 ps, spine flops 615.4 to 669.0 ps); flat timing in
+  shift mode at FF not run to its end.
+- Hierarchical against flat slack on run 39: up to 14.9 ps setup and
+  65.4 ps hold optimistic at SS, the tile views' nominal checks and single
+  latest clock-to-output arcs (`runs/tile-view-derates.rst`).
 - The hand-off Liberty model: 508 of 535 port checks within 5 ps of a
   netlist session, the largest +24.9 ps (`fab_in_data[120]` hold), and the
   committed flat port paths it is compared with come from run 34.
