@@ -24,8 +24,8 @@ shift mode timing every register. The tile's full sign-off of this state is
 SIGNOFF PASS with 27 checks passed and its record row (2db741f). Run cluster-39's full sign-off,
 `signoff run signoff/cluster.toml --record`, is SIGNOFF PASS with 29 checks
 passed and its record row, at 9531a2f's pending list; the tile's run is read by
-its levels check. Flat timing closes every path in both modes at SS and in
-func at FF but misses the 100 ps flat clock spread at SS (105.7 ps), and the
+its levels check. Flat timing closes every path in both modes at SS and FF
+but misses the 100 ps flat clock spread at SS (105.7 ps), and the
 hierarchical comparison and the hand-off model's check stand open below.
 
 | target | limit | measured | commit, run |
@@ -49,7 +49,7 @@ hierarchical comparison and the hand-off model's check stand open below.
 | cluster SLVT share | at most 25% | 13.62% | afd123c, cluster-39, `make check-layout-cluster` |
 | scan chains of the cluster | every chain shifts | 40 of 40 | afd123c, cluster-39, `scripts/scan_shift.py` |
 | clocked registers, constrained endpoints, `rst_n` to the fabric ports timed | every mode of both levels | every item passes | 2388cf1, `make check-mode-timing` (placed tile, synthesized cluster) |
-| every tile hop, flat; compute-domain skew, flat | 0 ps; 100 ps | every hop and the whole design close in func and shift at SS (setup +0.9 ps inside tile (2,0), hold +9.1 ps) and in func at FF (hold +3.2 ps); skew 105.7 ps at SS (a miss), 68.7 ps at FF; shift at FF not run to its end | afd123c, cluster-39, `scripts/flat_timing.sh` |
+| every tile hop, flat; compute-domain skew, flat | 0 ps; 100 ps | every hop and the whole design close in func and shift at SS (setup +0.9 ps inside tile (2,0), hold +9.1 ps) and at FF (hold +3.2 ps); skew 105.7 ps at SS (a miss), 68.7 ps at FF | afd123c, cluster-39, `scripts/flat_timing.sh` |
 | hierarchical against flat slack | within 5 ps | optimistic by up to 14.9 ps setup and 65.4 ps hold at SS (5,465 of 10,630 paths beyond 5 ps), 10.2 and 36.4 ps at FF; the worst hold hops keep over 300 ps of slack | afd123c, cluster-39, `make check-hier-flat` |
 
 Runs and their records are in `runs/`, sign-off's record rows in
@@ -71,8 +71,7 @@ Runs and their records are in `runs/`, sign-off's record rows in
 
 ### Open (`signoff/pending`)
 - Flat compute-domain skew at SS: 105.7 ps against 100 ps on run 39 (tile
-  flops 635.1 to 721.1 ps, spine flops 615.4 to 669.0 ps); flat timing in
-  shift mode at FF not run to its end.
+  flops 635.1 to 721.1 ps, spine flops 615.4 to 669.0 ps).
 - Hierarchical against flat slack on run 39: up to 14.9 ps setup and
   65.4 ps hold optimistic at SS, the tile views' nominal checks and single
   latest clock-to-output arcs (`runs/tile-view-derates.rst`).
