@@ -89,7 +89,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model tests, the bench with coverage, the survivor probes, the
 mutants, the flow through placement with its checks and `signoff run --early`
-on both levels, and `make check-mode-timing` with its bad inputs (the fresh-clone run of 2388cf1 to afd123c stopped at this new check, fixed in the next commit; not yet run to its end on the last commit).
+on both levels, and `make check-mode-timing` with its bad inputs (passed in a fresh clone with an empty HOME at ed9c11c, 58 min; later commits change documents, the run records and the pending list).
 
 | target | what it does |
 |---|---|
