@@ -12,18 +12,18 @@ the cluster's back end on cores 0 to 11, eight the tile's.
 Stage times
 -----------
 
-=========================================  ==========  ===========
-stage                                      tile        cluster
-=========================================  ==========  ===========
-synthesis and floorplan                    2 min       2 min
-placement                                  4 min       4 min
-clock tree and its repair                  4 min       14 min
-global route and its repair                8 min       10 min
-detailed route                             35 min      80 min
-post-route ECO (extraction, routing)       none        57 min
-threshold swaps, final, GDS                3 min       see below
-timing views                               about 5 min none
-=========================================  ==========  ===========
+=========================================  ===========  ===========
+stage                                      tile         cluster
+=========================================  ===========  ===========
+synthesis and floorplan                    2 min        2 min
+placement                                  4 min        4 min
+clock tree and its repair                  4 min        14 min
+global route and its repair                8 min        10 min
+detailed route                             35 min       80 min
+post-route ECO (extraction, routing)       none         57 min
+threshold swaps, final, GDS                3 min        see below
+timing views                               about 5 min  none
+=========================================  ===========  ===========
 
 The tile took 55 minutes to its views. The cluster reached its routed
 layout 1 h 48 min after it started.
@@ -124,6 +124,7 @@ layout checks                  pass; SLVT 13.62%, channels 6.05 to 9.67 um
 scan ports                     pass on both netlists
 pin map                        regenerated and checked
 hand-off views                 built; ``make check-handoff`` fails its model item
+                               (below)
 flat timing, func, SS          every hop and the whole design close; clk spread
                                105.7 ps against 100 ps
 flat timing, func, FF          pass (hold +3.2 ps, spread 68.7 ps)
@@ -135,3 +136,36 @@ hierarchical against flat      optimistic by up to 14.9 ps setup and 65.4 ps
 The design's worst setup path at SS, +0.9 ps, never leaves tile (2,0), and
 flat timing failed its boundary item on it until the script took such a
 path as the tile's own (the commit after afd123c).
+
+Hand-off model against flat timing
+----------------------------------
+
+``scripts/flat_timing.sh SS func`` was run again on run 39's and tile-12's
+sign-off netlists and parasitics after it learnt to write ``ports.csv``, the
+worst flat path through every cluster port but the clocks (739 rows; 1,756 s,
+12.3 GB on two threads). Its ``paths.csv`` and report equal the first run's.
+``make check-handoff`` then held the slow model to that table, after the
+model session had stopped reading the reset bounds' register pins, which are
+not in the model (73,656 warnings before, none after):
+
+=========================  =====================================================
+comparison at SS, func     result
+=========================  =====================================================
+model against flat         482 of 533 port checks within 5 ps; largest +24.8 ps
+                           (``fab_in_data[120]`` hold)
+model against netlist      508 of 535 within 5 ps; largest +24.9 ps
+=========================  =====================================================
+
+``scripts/flat_timing.sh FF func`` with the same script (2,066 s, 12.4 GB)
+repeated the first FF run's paths and verdict (PASS). At FF the fast model
+is within 5 ps of flat timing at 413 of 533 port checks: 117 ``fab_in_data``
+setups are 5.0 to 5.6 ps optimistic, and three holds 5.1 to 7.0 ps
+(``fab_in_data[120]``, ``[127]``, ``fab_out_ready``); against the netlist
+session 512 of 535 agree, the largest +11.3 ps.
+
+Outside 5 ps against flat timing are 12 checks on the six long input nets
+that the model lumps, 11 ``ring_in_data`` holds (7.9 to 8.6 ps optimistic),
+four ``fab_out_data`` setups (5.0 to 6.2 ps) and the setups of
+``scan_out[0]`` to ``[23]`` (7.4 to 9.5 ps optimistic), whose paths leave a
+tile through its view. ``make check-handoff-bad`` passes with the stand-in
+table generated from this run by ``tests/cases/handoff/make_paths.py``.

@@ -22,6 +22,7 @@ SHOWN = 4
 # paths.csv calls a path between a cluster port and the spine 'port', and one between a cluster port
 # and a tile pin 'tile_port'
 PORT_KINDS = ("port", "tile_port")
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path")
 
 
 class Unreadable(Exception):
@@ -432,7 +433,8 @@ def reference_pins(sdc_text):
 
 def translate(sdc_text, arrivals):
     """The hand-off SDC with each reference pin replaced by its clock arrival, for a session in which
-    the model stands for the cluster. The model's arcs already carry the cluster's derates."""
+    the model stands for the cluster. The model's arcs already carry the cluster's derates, and an
+    exception that names pins inside the cluster has nothing to land on in the model."""
     lines = []
     dropped = 0
     for command in re.sub(r"\\\n", " ", sdc_text).splitlines():
@@ -440,6 +442,9 @@ def translate(sdc_text, arrivals):
         if not words or words[0].startswith("#"):
             continue
         if words[0] in ("current_design", "set_timing_derate"):
+            dropped += 1
+            continue
+        if words[0] in EXCEPTIONS and "[get_pins " in command:
             dropped += 1
             continue
         match = re.search(r" -reference_pin \[get_pins \{([^}]*)\}\]", command)
@@ -465,7 +470,8 @@ def translate(sdc_text, arrivals):
 
 def read_paths(path):
     text = read_text(path)
-    reader = csv.DictReader(text.splitlines())
+    # Lines starting with '#' are comments, such as a generated table's note of its source.
+    reader = csv.DictReader(line for line in text.splitlines() if not line.startswith("#"))
     needed = {"kind", "from", "to", "check", "slack_ps"}
     if not reader.fieldnames or not needed <= set(reader.fieldnames):
         raise Unreadable(f"{path}: header {reader.fieldnames}, expected the columns {', '.join(sorted(needed))}")
@@ -509,21 +515,20 @@ def check_model(args, sessions):
     flat = {}
     left_out = {"output hold": set(), "max delay without clock latency": set()}
     for start, end, check, slack in read_paths(args.paths):
-        if start in ports and ports[start] == "input":
-            port = start
-        elif end in ports and ports[end] == "output":
-            port = end
-        else:
+        # A path from an input port to an output port counts for both.
+        named = [port for port, direction in ((start, "input"), (end, "output")) if ports.get(port) == direction]
+        if not named:
             problems.append(f"{os.path.basename(args.paths)}: the port path {start} > {end} names no cluster port")
             continue
-        if check == "hold" and ports[port] == "output":
-            left_out["output hold"].add(port)
-            continue
-        if port in unlatched:
-            left_out["max delay without clock latency"].add(port)
-            continue
-        key = (port, check)
-        flat[key] = min(slack, flat.get(key, slack))
+        for port in named:
+            if check == "hold" and ports[port] == "output":
+                left_out["output hold"].add(port)
+                continue
+            if port in unlatched:
+                left_out["max delay without clock latency"].add(port)
+                continue
+            key = (port, check)
+            flat[key] = min(slack, flat.get(key, slack))
     if not flat:
         raise Unreadable(f"{args.paths} leaves no port path the model can time")
     for reason, names in left_out.items():
@@ -620,8 +625,8 @@ def check_model(args, sessions):
                      f"{args.tolerance:g} ps, the largest {difference:+.1f} ps ({port} {check})")
     notes.append(f"{len(flat)} port checks at {args.paths_corner} in {mode} from "
                  f"{os.path.relpath(args.paths, ROOT)}, largest difference {worst:.1f} ps "
-                 f"(limit {args.tolerance:g}); {dropped} derate and current_design lines dropped, "
-                 f"as the model carries the derates")
+                 f"(limit {args.tolerance:g}); {dropped} derate, current_design and inner-pin exception lines "
+                 f"dropped, as the model carries the derates and has no inner pins")
     return problems, notes
 
 

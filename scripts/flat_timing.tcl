@@ -952,6 +952,41 @@ dict for {key entry} $captures {
 }
 elapsed "tile outputs"
 
+# Every cluster port but the clocks, with the worst path through it, into ports.csv (the columns of
+# paths.csv), so that the cluster's hand-off model can be held to flat timing at each port
+# (make check-handoff). paths.csv keeps the tile boundary's paths alone. A port that no path
+# reaches in this mode (a false path) gets no row.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set boundary_rows $rows
+set rows {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  dict for {check entry} [worst_paths $side $port] {
+    lassign $entry slack start end from to
+    row [kind_of $from $to] $from $to $check $slack "$name $check"
+  }
+}
+set port_rows $rows
+set rows $boundary_rows
+set file [open $out/ports.csv w]
+puts $file "kind,from,to,check,slack_ps"
+foreach entry $port_rows {
+  puts $file [join $entry ,]
+}
+close $file
+say ""
+say "cluster ports: [llength $port_rows] worst paths in ports.csv"
+elapsed "cluster ports"
+
 set file [open $out/paths.csv w]
 puts $file "kind,from,to,check,slack_ps"
 foreach entry $rows {
@@ -962,7 +997,7 @@ close $file
 say ""
 say "paths by kind, worst slack in ps (each one in paths.csv)"
 say [format "  %-10s %-5s %6s %9s  %s" kind check paths slack "from > to"]
-foreach kind {hop tile_port port} {
+foreach kind {hop tile_port} {
   foreach check {setup hold} {
     set chosen [lmap entry $rows {
       if {[lindex $entry 0] ne $kind || [lindex $entry 3] ne $check} continue

@@ -7,8 +7,8 @@ HANDOFF_DIR := $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_ROOT)/build/handoff_check
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 
-# Source results of each level. Run cluster-34's views take
-# HANDOFF_CLUSTER_RESULTS=build/cluster-34/src/build/flow_cluster_eco/results/asap7/eam_cluster/base.
+# Source results of each level: by default the one-flow cluster and its tile. Run cluster-34's views
+# take HANDOFF_CLUSTER_RESULTS=build/cluster-34/src/build/flow_cluster_eco/results/asap7/eam_cluster/base.
 HANDOFF_CLUSTER_RESULTS ?= $(HANDOFF_ROOT)/build/flow_cluster/results/asap7/eam_cluster/base
 HANDOFF_TILE_RESULTS ?= $(HANDOFF_ROOT)/build/flow_tile/results/asap7/eam_tile/base
 HANDOFF_TILE_VIEWS ?= $(HANDOFF_ROOT)/build/flow_tile/abstract
@@ -102,9 +102,9 @@ $(HANDOFF_DIR)/eam_cluster_%.sdc: $(HANDOFF_STAMPS)/cluster
 	$(call handoff_session,HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_LIBERTY='$(call handoff_liberty,slow)',sdc_$*,$@)
 
 # checks
-# The model is held to flat timing's port slacks (HANDOFF_PATHS, paths.csv of a flat run). Until
-# the flat runs write that file, the default is a small table of block-level slacks in tests/cases.
-HANDOFF_PATHS ?= $(HANDOFF_ROOT)/tests/cases/handoff/paths_SS_func.csv
+# The model is held to flat timing's worst path at each cluster port (HANDOFF_PATHS, ports.csv of a
+# flat run; make signoff writes the default). A missing table fails the model item.
+HANDOFF_PATHS ?= $(HANDOFF_ROOT)/build/flat_timing/SS_func/ports.csv
 HANDOFF_PATHS_CORNER ?= SS
 HANDOFF_PATHS_MODE ?= func
 HANDOFF_CASES := $(HANDOFF_ROOT)/tests/cases/handoff
@@ -119,7 +119,8 @@ check-handoff:
 
 # Bad copies, ITEM:VIEW:EDIT, where EDIT is a sed script in tests/cases/handoff or 'missing' for a
 # view left out. Each must fail its item on views that pass it unedited. They run against the
-# table in tests/cases, whatever HANDOFF_PATHS names.
+# table in tests/cases, whatever HANDOFF_PATHS names; that table holds the model's own slacks at 15
+# port checks (tests/cases/handoff/README.rst), so the unedited model agrees with it.
 HANDOFF_BAD := ports:eam_tile.lef:lef_direction.sed ports:eam_cluster.v:netlist_direction.sed \
     ports:eam_cluster_fast.lib:liberty_pin.sed ports:eam_tile_typical.lib:missing \
     shapes:eam_cluster.lef:lef_size.sed shapes:eam_cluster.lef:notch_blocked.sed shapes:eam_tile.lef:lef_pin_moved.sed \

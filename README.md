@@ -53,8 +53,9 @@ Run records are in `runs/` (this state: `runs/cluster-39-rebuild.rst`).
 - Flat clock spread at SS, 105.7 ps against 100 ps.
 - Hierarchical slack optimistic against flat, from the tile views'
   nominal checks (`runs/tile-view-derates.rst`).
-- `make check-handoff`: 508 of 535 model port checks within 5 ps (worst
-  +24.9 ps); its flat reference comes from run cluster-34.
+- `make check-handoff`: the cluster's slow model is within 5 ps of flat
+  timing at 482 of 533 port checks at SS (worst +24.8 ps, a long input net
+  that the model lumps; `doc/handoff.rst`).
 - Cell counts above the specification's estimates: spine 29,212 against
   24,000, tile 54,714 against 22,000.
 
