@@ -3,12 +3,11 @@ Turku-FC hand-off views
 
 Chip integration takes both levels as hard blocks, and ``make handoff`` puts
 every view it needs into one folder, ``build/handoff``. The cluster's views
-come from the layout that sign-off passed last, run cluster-34 (the RTL
-ECO's layout in ``build/flow_cluster_eco``). The tile's are the views that
-the cluster's own sign-off reads. The source folders are make variables
-(``HANDOFF_CLUSTER_RESULTS``, ``HANDOFF_TILE_RESULTS`` and
-``HANDOFF_TILE_VIEWS``), so the one-flow cluster in ``build/flow_cluster``
-replaces run 34 by naming its results folder. Make copies what the flow
+come from the layout that sign-off passed last, run cluster-39 in
+``build/flow_cluster`` (layout of commit afd123c), and the tile's from run
+tile-12, whose views the cluster's own sign-off reads. The source folders are
+make variables (``HANDOFF_CLUSTER_RESULTS``, ``HANDOFF_TILE_RESULTS`` and
+``HANDOFF_TILE_VIEWS``), and those defaults name these two runs. Make copies what the flow
 already wrote and runs OpenROAD for the rest, one view to a session on two
 threads. A full run takes about ten minutes, and a stamp of the sources'
 contents keeps make from redoing views whose sources have not changed.
@@ -53,7 +52,7 @@ Parasitics
 
 The flow extracts the routed layout with OpenRCX and the kit's rules file,
 which holds one process corner. One SPEF therefore serves SS, TT and FF, and
-sign-off does the same: the parasitics folder of run cluster-34 holds one
+sign-off does the same: the parasitics folder of run cluster-39 holds one
 extraction three times, under the names of the three corners, and it equals
 ``eam_cluster.spef`` line for line but for the date. The SPEF carries the
 coupling capacitance between nets down to 0.1 fF and grounds the smaller
@@ -73,7 +72,8 @@ arc                    content
 =====================  ==========================================================================
 clock to output        table over output load, the late (setup) arrival
 setup, hold            one number for each input edge, at the slew below
-input to output        table over output load where a path runs through (none on run 34)
+input to output        table over output load where a path runs through: ``rst_n`` to ``fab_in_ready``
+                       and ``fab_out_valid``
 clock tree             the earliest and latest insertion at ``clk`` and ``ring_clk``
 =====================  ==========================================================================
 
@@ -91,9 +91,9 @@ Four choices make the models agree with the cluster's own timing:
   ``write_timing_model`` would count a driving cell into every arc. Each
   input is instead given the slew that the port budgets' driving cell
   (``BUFx4_ASAP7_75t_R``) gives it, which a session of its own records. At SS
-  these slews run from 15 to 146 ps (median 17 ps), at TT from 9 to 92 ps and
-  at FF from 7 to 60 ps (``build/handoff_check/model_*/slews.tsv`` of
-  ``make handoff`` on run 34). The setup and hold numbers hold at those slews.
+  these slews run from 13 to 148 ps (median 16 ps), at TT from 9 to 81 ps and
+  at FF from 7 to 49 ps (``build/handoff_check/model_*/slews.tsv`` of
+  ``make handoff`` on run 39). The setup and hold numbers hold at those slews.
   A slower input edge makes setup larger and hold smaller.
 - The arcs do not depend on the clock period, and shift is the mode in which
   ``scan_en`` is free and no exception removes a port's paths (function mode
@@ -107,14 +107,16 @@ A model does not carry the following:
 - Hold at an output. The clock-to-output arc is the late arrival only, so an
   output's hold slack taken from the model is too large. Use the netlist and
   SPEF for hold at the outputs.
-- Timing exceptions. The maximum delay of one compute cycle from ``rst_n``
-  and ``ring_rst_n``, which ignores clock latency, has no arc to land on, and
-  neither do the false paths and multicycles of the SDC.
+- Timing exceptions. The bounds from ``rst_n`` (1,089 ps) and ``ring_rst_n``
+  (889 ps) into the registers, which ignore clock latency, end at pins inside
+  the cluster and have no arc to land on, and neither do the false paths of
+  the SDC.
 - The net inside the block. A pin's capacitance is the whole net it drives
   inside the cluster, so a driver outside sees it lumped. On the long input
-  nets of ``fab_in_data[125]`` to ``fab_in_data[127]`` this makes setup 9 to
-  14 ps pessimistic and hold 15 to 20 ps optimistic at SS against the netlist
-  with its SPEF.
+  nets of ``fab_in_data[120]`` and ``fab_in_data[125]`` to ``[127]``,
+  ``fab_in_valid`` and ``fab_out_ready`` this makes setup 12 to 21 ps
+  pessimistic and hold 16 to 25 ps optimistic at SS against the netlist with
+  its SPEF, and the ring inputs' hold 8 to 9 ps optimistic.
 - The tiles' own on-chip variation. The tile's models are nominal, so the
   cluster's model carries the derates on the cluster's cells and wires only.
 - Supply pins. VDD and VSS appear as plain input pins without arcs.
@@ -130,13 +132,13 @@ is timed against both. The committed SDC counts the port budgets from the
 register nearest the mean clock arrival, which it finds with a helper of the
 sign-off command.
 The hand-off SDC names that register instead, as the SS session chose it:
-``u_output.g_row[0].g_component[4].component_q[29]$_DFF_P_/CLK`` for
-``clk`` and ``u_ring_node.hold_index[7]$_DFF_P_/CLK`` for ``ring_clk``, in
+``u_output.g_row[3].g_component[4].component_q[41]$_DFF_P_/CLK`` for
+``clk`` and ``u_ring_node.transfer_data[79]$_DFF_P_/CLK`` for ``ring_clk``, in
 both modes. These pins are inside the cluster, so the SDC serves the netlist
 and SPEF. With the Liberty model in the cluster's place, each reference pin
-must become its clock arrival. At SS that is 674.6 ps late and 593.9 ps
-early for ``clk`` and 178.9 ps and 150.6 ps for ``ring_clk`` (the reference
-session of ``make check-handoff`` on run 34).
+must become its clock arrival. At SS that is 633.8 ps late and 557.1 ps
+early for ``clk`` and 178.7 ps and 150.5 ps for ``ring_clk`` (the reference
+session of ``make check-handoff`` on run 39), as the pin map gives them.
 
 The tile
 --------
@@ -178,70 +180,89 @@ ports   at each level, the LEF's signal pins, the netlist's ports and the pins o
 shapes  at each level, the LEF's size equals the routed layout's die, every LEF pin has exactly the
         layout's pin shapes, and no obstruction covers an area that the layout keeps free with
         system obstructions (the cluster's notch)
-model   the cluster's model gives each port path of a flat timing table the flat slack within 5 ps
+model   the cluster's model gives each port of a flat timing table the flat slack within 5 ps, and its
+        session reads the translated SDC without a warning
 sdc     each mode's SDC loads in a fresh OpenSTA session on the hand-off netlist, with the kit's
         libraries and the tile's and SRAM's models, without a single warning or error, and defines
         ``clk`` and ``ring_clk``
 ======  =============================================================================================
 
-The model item reads flat timing's ``paths.csv`` (``HANDOFF_PATHS``, with its
-corner and mode in ``HANDOFF_PATHS_CORNER`` and ``HANDOFF_PATHS_MODE``) and
-takes the rows of kinds ``port`` and ``tile_port`` whose end is a cluster
-port. For each port and check it compares the worst flat slack with the
-model's slack at that port, in an OpenSTA session that holds the model
-inside a wrapper and reads the hand-off SDC with each reference pin replaced
-by its clock arrival. That arrival comes from a session of the hand-off
-netlist with its SPEF. Because the model holds a port's worst path only, the
-table must list each of its ports' worst paths. Output hold and the ports
+The model item reads the ``ports.csv`` of a flat timing run
+(``HANDOFF_PATHS``, by default ``build/flat_timing/SS_func/ports.csv`` as
+``make signoff`` writes it, with its corner and mode in
+``HANDOFF_PATHS_CORNER`` and ``HANDOFF_PATHS_MODE``), which holds the worst
+flat path through every cluster port but the clocks. For each port and check
+it compares that slack with the model's slack at the port, in an OpenSTA
+session that holds the model inside a wrapper and reads the hand-off SDC with
+each reference pin replaced by its clock arrival. That arrival comes from a
+session of the hand-off netlist with its SPEF. The derates and the exceptions
+that name pins inside the cluster are left out of that SDC, since the model
+carries the one and has no pins for the other. Output hold and the ports
 under a maximum delay that ignores clock latency are reported as not
-compared, for the reasons above.
-
-Until the flat runs write ``paths.csv``, the item runs on
-``tests/cases/handoff/paths_SS_func.csv``, 15 rows of slacks from the
-netlist session itself. It then shows that the check works, but it compares
-the model with the netlist and not with flat timing. The item also prints
-the same comparison at every port against the netlist session.
+compared, for the reasons above. The item also prints the same comparison at
+every port against the netlist session.
 
 ``make check-handoff-bad`` first runs the checks on the views as they are,
 then on ten copies of the folder, each with one view broken by an edit in
 ``tests/cases/handoff`` or left out, and expects every copy to fail on its
-own item. The cases are a reversed pin in the tile's LEF and in the
+own item. It runs the model item against
+``tests/cases/handoff/paths_SS_func.csv``, which holds the model's own
+slacks at 15 port checks, so that the unedited model passes it and must be
+generated again when the views change. The cases are a reversed pin in the tile's LEF and in the
 cluster's netlist, a renamed pin in the fast model, the typical tile model
 left out, a shorter cluster outline, an obstruction over the notch, a moved
 tile pin, zeroed checks in the slow model, an unknown port in the function
 SDC and a misspelled reference pin in the shift SDC.
 
-Results on run 34
+Results on run 39
 -----------------
 
-``make handoff check-handoff check-handoff-bad`` on run cluster-34 and the
-current tile (with the tile views of the input transition bounds):
+``make handoff check-handoff check-handoff-bad`` on runs cluster-39 and
+tile-12, with the ``ports.csv`` of ``scripts/flat_timing.sh SS func`` on the
+same two runs' sign-off netlists and parasitics, and ``make check-handoff``
+once more with the table of ``scripts/flat_timing.sh FF func``
+(``HANDOFF_PATHS_CORNER=FF``):
 
 ======  =========================================================================================
 item    result
 ======  =========================================================================================
 ports   passes: 670 tile ports and 411 cluster ports, each in its LEF, netlist and three models
 shapes  passes: 672 tile pins (766 shapes) and 413 cluster pins (461 shapes); the notch is open
-model   passes on the stand-in table: 13 checks, largest difference 3.7 ps; ``fab_out_valid`` hold
-        and ``rst_n`` reported as not compared
+model   fails: 482 of 533 port checks within 5 ps of flat timing at SS in function mode, the
+        largest +24.8 ps (``fab_in_data[120]`` hold), and 413 of 533 at FF, the largest +7.0 ps
+        (the same hold); 203 output holds and ``rst_n`` and ``ring_rst_n`` reported as not
+        compared; the model session reads its SDC without a warning
 sdc     passes: no warning in either mode
 ======  =========================================================================================
 
-Against the netlist session at every port, 527 of the 535 checks that a
-model can carry agree within 5 ps at SS in function mode, and the largest
-difference is +20.3 ps, the hold of ``fab_in_data[125]``. The eight outside
-are the three long ``fab_in_data`` nets above, the setup of
-``fab_out_data[0]`` (+5.8 ps) and the hold of ``fab_out_ready`` (+5.7 ps).
-Every bad copy fails on its item.
+The 51 port checks outside 5 ps at SS are of three kinds:
+
+- 12 checks on the long input nets of ``fab_in_data[120]``,
+  ``fab_in_data[125]`` to ``[127]``, ``fab_in_valid`` and ``fab_out_ready``,
+  which the model lumps (above): setup 12.0 to 21.4 ps pessimistic, hold 16.5
+  to 24.8 ps optimistic.
+- 15 checks whose cause was not traced: the hold of 11 ``ring_in_data`` bits,
+  7.9 to 8.6 ps optimistic, and the setup of four ``fab_out_data`` bits, 5.0
+  to 6.2 ps optimistic. These and the 12 above differ alike against the
+  netlist session, which reads the tiles through their models (508 of 535
+  checks within 5 ps, the largest +24.9 ps), so they lie in the cluster's
+  model and not in the tiles.
+- 24 checks on paths that leave a tile, the setup of ``scan_out[0]`` to
+  ``scan_out[23]``: 7.4 to 9.5 ps optimistic, the tile views' own optimism
+  against flat timing (the pending row ``hier_flat``).
+
+At FF, 117 ``fab_in_data`` setups are 5.0 to 5.6 ps optimistic, and the holds
+of ``fab_in_data[120]``, ``fab_in_data[127]`` and ``fab_out_ready`` 7.0, 6.6
+and 5.1 ps; the cause of the setup offset was not traced. Against the netlist
+session at FF, 512 of 535 checks agree within 5 ps, the largest +11.3 ps.
+
+With the table in ``tests/cases/handoff`` the unedited views pass every item,
+and each of the ten bad copies fails on its own item.
 
 Not checked
 -----------
 
-- The model against flat timing. The flat runs do not write ``paths.csv``
-  yet, so no flat slack has been compared. Flat timing sees the tiles' own
-  on-chip variation, which the models lack, so paths into and out of the
-  tiles may differ more than the table above suggests.
-- The models at TT and FF, which have no flat table.
+- The model at TT, which has no flat run, and in shift mode.
 - The GDS, which is sign-off's merged layout copied as it is. Sign-off's DRC
-  and LVS of run cluster-34 judged it.
+  and LVS of run cluster-39 judged it.
 - The SPEF, which sign-off's own extraction equals.

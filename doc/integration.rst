@@ -5,11 +5,13 @@ The cluster is a hard block in the shape of an L. Its bounding box is 526.608 x
 365.040 um, and the 64.638 x 92.610 um notch at its southwest corner is left
 for the fabric router, which takes the cluster's fabric ports on the notch's
 north edge. Nothing of the cluster is drawn in the notch on any layer. These
-notes describe the signed-off layout of run cluster-34 (commit fa4a0ff), and
-every figure below comes from that run unless the text names another. Pin
-positions come from ``make pin-map`` on that layout, which writes the position,
-layer and size of every pin into the eam_cluster pin map. The ports' meaning is
-in the Turku-FC interface document.
+notes describe the layout that ``make handoff`` hands over: run cluster-39
+(layout of commit afd123c), which sign-off passed with 29 checks, with the
+tiles of run tile-12 (commit 2db741f). Every figure below comes from those two
+runs' sign-off, or from the flat timing and scan runs on them that the text
+names. Pin positions come from ``make pin-map`` on that layout, which writes
+the position, layer and size of every pin into the eam_cluster pin map. The
+ports' meaning is in the Turku-FC interface document.
 
 Power
 -----
@@ -41,8 +43,8 @@ connect to them or run its own M8 across the block. Every M9 strap touches the
 north edge and the 22 pairs east of the notch also touch the south edge, so
 chip straps on M9 at the same x (pitch 21.6 um, offset 2.0 um from the
 cluster's origin for VSS and 5.2 um for VDD) join them by abutment at either
-edge. Straps on the layer above M9 could reach the pins with vias from above,
-but the abstract LEF blocks every layer over the whole block (see open points).
+edge. The layer above M9 holds nothing of the cluster, and the hand-off LEF
+leaves it free, so chip straps there can also reach the pins with vias.
 
 The static drop limit is 3% per rail, shared between the levels by the
 specification's power grid section. The cluster's share is measured from its
@@ -51,14 +53,14 @@ M9 pins with ideal supplies there, and the tile's from its own M6 pins.
 =======  =====  ====================  ==========================
 level    limit  measured              run
 =======  =====  ====================  ==========================
-tile     1.0%   0.23%                 tile-09, commit bcdd2ad
-cluster  2.0%   1.13% VDD, 0.97% VSS  cluster-34, commit fa4a0ff
+tile     1.0%   0.22% VDD, 0.23% VSS  tile-12, commit 2db741f
+cluster  2.0%   1.09% VDD, 1.02% VSS  cluster-39, commit afd123c
 chip     none   not measured
 =======  =====  ====================  ==========================
 
 The two shares use up the whole 3%, so no share is set aside for the chip's own
 grid down to the cluster's pins. As measured, a cell in a tile sees at most
-1.36% on VDD, which leaves the chip 1.64% at the worst point.
+1.31% on VDD and 1.26% on VSS, which leaves the chip 1.69% at the worst point.
 
 Clocks
 ------
@@ -70,28 +72,30 @@ tiles' tree is drawn by script and the spine's registers are fed from its trunk,
 as the specification's clock tree section describes, so one port feeds every
 compute register of the cluster.
 
-The chip sees the insertion delay as the mean arrival at the registers, which is
-also the point the port budgets count from. Spread is the range of arrivals at
-the cluster's own registers, where the tiles are timed by their Liberty views,
-and port-register skew is the largest distance of a register on a port path from
-the mean (for ``clk`` at most 44.45 ps, which is 5% of its period).
+The chip sees the insertion delay as the mean arrival at the cluster's own
+registers, which is also the point the port budgets count from. Port-register
+skew is the largest distance of a register on a port path from that mean (for
+``clk`` at most 44.45 ps, which is 5% of its period). Both come from sign-off's
+clocks check, in ps.
 
-========  ======  =====  ======  ==================
-clock     corner  mean   spread  port-register skew
-========  ======  =====  ======  ==================
-clk       SS      634.2  55.6    31.7
-clk       TT      486.4  42.2    23.6
-clk       FF      402.5  40.1    22.5
-ring_clk  SS      164.6  17.2    8.7
-ring_clk  TT      119.9  13.4    6.8
-ring_clk  FF      95.6   11.5    5.9
-========  ======  =====  ======  ==================
+========  ======  =====  ==================
+clock     corner  mean   port-register skew
+========  ======  =====  ==================
+clk       SS      595.5  33.7
+clk       TT      460.4  26.2
+clk       FF      384.0  22.4
+ring_clk  SS      164.7  9.5
+ring_clk  TT      120.0  7.0
+ring_clk  FF      95.8   5.8
+========  ======  =====  ==================
 
-All values are in ps, from run cluster-34's sign-off. Counted flat, with the
-tiles' own flops, the compute registers spread over 85.9 ps at SS and 54.7 ps at
-FF (``scripts/flat_timing.sh`` on run cluster-33's layout, which run cluster-34
-keeps). Inside a tile the tree adds 241 ps of insertion at 37 ps of skew (run
-tile-09).
+Counted flat, with the tiles' own netlists and parasitics
+(``scripts/flat_timing.sh`` on runs cluster-39 and tile-12), the late ``clk``
+arrivals at SS run from 615.4 to 669.0 ps at the spine's flops, from 635.1 to
+721.1 ps at the tiles' flops and from 622.8 to 665.6 ps at the SRAMs, a spread
+of 105.7 ps against the specification's 100 ps; at FF the spread is 68.7 ps.
+TT was not run flat. Inside a tile the tree adds 240.7 ps of insertion at SS
+with 37.3 ps of skew (run tile-12's sign-off).
 
 Resets
 ------
@@ -106,13 +110,16 @@ while the router runs it must come from a register on ``clk`` and change within
 200 ps after a rising edge, both when it falls and when it rises. With ``clk``
 stopped it may change at any time. The constraints give ``rst_n`` that 200 ps
 (0 ps for ``-min``) against the mean ``clk`` arrival and time its paths to the
-two fabric ports with their 355 ps budget; into its synchronizers both resets
-get one compute cycle (889 ps) and no hold check.
+two fabric ports with their 355 ps budget. Into the registers, which take both
+resets as asynchronous, ``rst_n`` has 1,089 ps from the same reference (one
+compute cycle after its budget) and ``ring_rst_n`` 889 ps, without a hold
+check. ``rst_n`` enters on the north edge at x = 25.260 um, beside the ring
+pins.
 
 Each reset must stay low for at least 40 ns, which is four ``ring_clk`` cycles
 and 45 ``clk`` cycles (specification, section Clocks, resets and crossings).
-The two may be released in either order. At power-up we release both and then
-write the configuration over the ring and commit it, since ``fab_in_ready``
+The two may be released in either order. At power-up both are released, and the
+ring master then writes the configuration and commits it, since ``fab_in_ready``
 stays low until a committed configuration has reached the tiles. After a compute
 reset alone the ring node sends the committed configuration again by itself.
 After a ring reset the ring master holds ``ring_in_valid`` low for the first
@@ -134,15 +141,15 @@ as sign-off measures it.
 ======  ============================================================  =====  =====
 corner  reference register                                            early  late
 ======  ============================================================  =====  =====
-SS      ``u_output.g_row[0].g_component[4].component_q[29]$_DFF_P_``  593.9  674.6
-FF      ``u_output.g_row[3].g_component[2].component_q[19]$_DFF_P_``  377.6  427.3
+SS      ``u_output.g_row[3].g_component[4].component_q[41]$_DFF_P_``  557.1  633.8
+FF      ``u_output.g_row[2].g_component[0].component_q[34]$_DFF_P_``  359.9  408.0
 ======  ============================================================  =====  =====
 
 A ``-max`` budget counts from the late arrival and a ``-min`` budget from the
 early one. For example, at SS a fabric input must reach its pin within
-674.6 + 355 = 1029.6 ps of the ``clk`` edge at the clock port, and it must not
-change before 593.9 ps. Sign-off chose the same two registers, with mean
-arrivals of 634.2 ps and 402.5 ps.
+633.8 + 355 = 988.8 ps of the ``clk`` edge at the clock port, and it must not
+change before 557.1 ps. Sign-off's constraints chose the same two registers,
+with mean arrivals of 595.5 ps and 384.0 ps.
 
 Configuration ring
 ------------------
@@ -152,7 +159,7 @@ pins of one cluster drive ``ring_in_valid`` and ``ring_in_data`` of the next.
 Every cluster of a ring must run on the same ``ring_clk``, because a hop is
 timed as one synchronous path. The ring has no flow control, and each cluster
 registers every word once, so a word takes one ``ring_clk`` cycle a cluster.
-The ring pins lie together on the north edge between x = 17.772 and 25.260 um.
+The ring pins lie together on the north edge between x = 17.772 and 25.164 um.
 
 Each ring input and output has a budget of 4.5 ns outside the cluster
 (``-max``) and 0 ns (``-min``) against the mean ``ring_clk`` arrival, with a
@@ -176,23 +183,21 @@ describes.
 chains   flops                              clock     ``scan_out`` pin
 =======  =================================  ========  =========================================
 0 to 31  1,200 (k = 0 to 6), 1,203 (k = 7)  clk       east edge, level with the row's last tile
-32       880                                clk       north edge
-33       821                                clk       north edge
-34       1,040                              clk       north edge
-35, 36   1,075                              clk       north edge
-37       1,076                              clk       north edge
-38       291                                ring_clk  north edge
-39       292                                ring_clk  north edge
+32       995                                clk       north edge
+33 - 37  996                                clk       north edge
+38       292                                ring_clk  north edge
+39       293                                ring_clk  north edge
 =======  =================================  ========  =========================================
 
 Every ``scan_in`` pin and ``scan_en`` are on the north edge. The lengths are
-from the chain reports of the tile and of run cluster-34's ECO, and all 40
-chains shift in ``scripts/scan_shift.py --level cluster`` on run cluster-34.
+from the chain reports of runs tile-12 and cluster-39, and all 40 chains shift
+with those lengths in ``scripts/scan_shift.py --level cluster`` on run
+cluster-39.
 
 Scan shift runs both clocks at 10 ns. In shift mode every ``scan_in`` and
 ``scan_out`` has 4.5 ns outside the cluster (``-max``) and 0 ns (``-min``)
-against its chain's clock, and sign-off passes with 4.9 ns of setup slack at SS
-and 4.5 ps of hold slack at FF. Loading the longest chain takes 1,203 cycles,
+against its chain's clock, and sign-off passes with 2.37 ns of setup slack at
+SS and 3.2 ps of hold slack at FF. Loading the longest chain takes 1,203 cycles,
 that is 12.03 us. The func-mode budgets of the scan ports, and which of them are
 false paths, are in the pin map's budget table. ``scan_en`` may only change
 while both clocks run at 10 ns, and then within the same 4.5 ns as the other
@@ -201,73 +206,59 @@ scan ports.
 Hand-off views
 --------------
 
-``make cluster-handoff`` writes the views of the signed-off layout into
-``build/handoff/eam_cluster``.
+``make handoff`` writes the views of this layout into ``build/handoff``; the
+hand-off document lists each file and what it holds.
 
-=============  ======================================================================  =========================================
-view           files                                                                   corners
-=============  ======================================================================  =========================================
-layout         ``eam_cluster.gds`` (tiles and cells merged, SRAMs as the kit's boxes)  none
-abstract       ``eam_cluster.lef``                                                     none
-netlist        ``eam_cluster.v``, ``eam_tile.v``                                       none
-parasitics     ``eam_cluster.spef``, ``eam_tile.spef``                                 one extraction (the kit has one rule set)
-timing models  ``eam_cluster_slow.lib``, ``eam_cluster_fast.lib``                      SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-constraints    ``eam_cluster_func.sdc``, ``eam_cluster_shift.sdc``                     reference register chosen at SS
-=============  ======================================================================  =========================================
+=============  ========================================================================  ===============================
+view           files                                                                     corners
+=============  ========================================================================  ===============================
+layout         ``eam_cluster.gds`` (tiles and cells merged, SRAMs as the kit's boxes)    none
+abstract       ``eam_cluster.lef``                                                       none
+netlist        ``eam_cluster.v``, ``eam_tile.v``                                         none
+parasitics     ``eam_cluster.spef``, ``eam_tile.spef``                                   one extraction for all three
+timing models  ``eam_cluster_{slow,typical,fast}.lib``                                   SS, TT, FF
+constraints    ``eam_cluster_func.sdc``, ``eam_cluster_shift.sdc``                       reference register chosen at SS
+tile           ``eam_tile.lef``, ``eam_tile.gds``, ``eam_tile_{slow,typical,fast}.lib``  SS, TT, FF
+=============  ========================================================================  ===============================
 
-The hand-off is being extended with a typical Liberty model, parasitics for
-each corner and the tile's abstract. This table is completed when those views
-are written.
-
-=========================  =======  =======
-view                       files    corners
-=========================  =======  =======
-typical timing model
-parasitics at each corner
-tile abstract
-=========================  =======  =======
+The abstract's obstructions cover the L and leave the notch and the layer above
+M9 free. The cluster's standard cells are LVT and SLVT but for eleven RVT cells
+on hold paths (six buffers, an inverter and four scan flops); the tile's are LVT
+and SLVT.
 
 Not checked
 -----------
 
-The kit has no antenna rules, so sign-off's antenna check had nothing to judge
-(run cluster-34). It also lists no rebuilt views and no faults.
+The kit has no antenna rules, so sign-off's antenna check had nothing to judge.
+Sign-off's DRC ran its deck on 393 of the die's 1,961 windows, and its LVS
+traced the GDS's metal and vias to the cells' pins, the tiles' included, without
+device extraction, since the kit has no LVS deck. The SRAMs have only a typical
+timing view, so paths through them are estimates with 10% derates.
 
-The table gives every row of the sign-off pending list. All but the last belong
-to the frozen design's own sign-off (run cluster-20), and the layout we hand
-over passes each of those checks in run cluster-34.
+The table gives every row of the sign-off pending list, ``signoff/pending``.
+None of them is a sign-off check: each is a check of the project's own.
 
-===================================  ============================================================
-pending row                          state in run cluster-34
-===================================  ============================================================
-``cluster:slack:setup/func/SS``      passes, +4.5 ps (frozen design -76.7 ps)
-``cluster:slack:hold/func/FF``       passes, +4.5 ps (frozen design -0.7 ps)
-``cluster:slack:hold/shift/FF``      passes, +4.5 ps (frozen design -0.7 ps)
-``cluster:electrical:slew/*``        passes, no pin over (frozen design 80 at SS)
-``cluster:constrained:endpoints/*``  passes, the 281 scan inputs are removed
-``cluster:record``                   the ECO's record row is written (the frozen design has none)
-``flat_timing``                      open, see below
-===================================  ============================================================
-
-Flat timing of the whole cluster, with the tiles' own netlists and parasitics,
-misses setup at SS in func mode by 38.4 ps on 12 scan port paths into tile
-(3,0)'s chains, the worst from ``scan_in[28]`` (run cluster-33's layout, which
-run cluster-34 keeps). These paths carry data only while ``scan_en`` is high,
-that is at 10 ns in shift mode, where flat timing passes at SS and FF.
-
-The SRAMs have only a typical timing view, so paths through them are
-estimates with 10% derates.
+=================  ===============================================================================
+pending row        state on runs cluster-39 and tile-12
+=================  ===============================================================================
+``flat_timing``    every hop and the whole design close in func and shift at SS and FF (setup
+                   +0.9 ps inside tile (2,0), hold +9.1 ps at SS; hold +3.2 ps at FF), but the
+                   ``clk`` arrivals spread over 105.7 ps at SS against 100 ps (see Clocks)
+``hier_flat``      the hierarchical sign-off is optimistic against flat timing by up to 14.9 ps
+                   of setup and 65.4 ps of hold at SS (10.2 and 36.4 ps at FF), at 5,465 of 10,630
+                   paths beyond 5 ps; the tile's views carry nominal checks and the late
+                   clock-to-output arc alone
+``handoff``        the cluster's models are within 5 ps of flat timing at 482 of 533 port checks at
+                   SS (largest +24.8 ps, ``fab_in_data[120]`` hold) and 413 of 533 at FF (largest
+                   +7.0 ps); the hand-off document lists the ports outside
+=================  ===============================================================================
 
 Open points
 -----------
 
-* The abstract LEF is the block's bounding box with an obstruction on every
-  layer over all of it, the notch and the layer above M9 included. With it the
-  router cannot be placed in the notch, and the supply pins can only be reached
-  by abutment on M9.
 * No share of the 3% drop is set for the chip's grid.
-* The hand-off has no typical timing model and only one parasitics file.
-* The hand-off constraints are written with the flow's setting that leaves
-  ``scan_en`` free (355 ps against ``clk``, 4.5 ns against ``ring_clk``, a
-  multicycle of 11 cycles for setup and 10 for hold). Sign-off reads the
-  constraints without it, so the two time ``scan_en`` differently.
+* The flat ``clk`` spread at SS exceeds 100 ps, and the hierarchical timing
+  is optimistic against flat timing (table above). Flat at SS, every hop keeps
+  at least 31.4 ps of setup and 12.8 ps of hold.
+* The hand-off has one parasitics file, because the kit has one extraction
+  rule set.

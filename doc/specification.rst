@@ -53,11 +53,11 @@ late select    The output block forms the next output order run cluster-36 at gl
 flag           The CLAMP and SAT events cross to the ring   bench run ``flags``: with the next
 handshakes     node by a toggle handshake each, in place    step's OWN record taken one cycle
                of a level through one ``sync_2ff``. A       after the last force word, the
-               flag that rose near a step's end was cleared RTL before it lost SAT at 3 of 16
-               by the next step's start before the ring     ``ring_clk`` phases (5 of 64 runs
-               side had sampled it.                         over gaps of 1 to 8 cycles)
+               flag that rose near a step's end was         RTL before it lost SAT at 3 of 16
+               cleared by the next step's start before the  ``ring_clk`` phases (5 of 64 runs
+               ring side had sampled it.                    over gaps of 1 to 8 cycles)
 ring output    ``ring_out_valid`` and ``ring_out_data``     bench run ``reset_edges``: the
-registers      come from their registers alone, in place   RTL before it let them fall
+registers      come from their registers alone, in place    RTL before it let them fall
                of a gate by the reset, which made them      between ``ring_clk`` edges at all
                fall between edges at a reset.               12 resets
 fabric reset   ``fab_in_ready`` and ``fab_out_valid`` are   ``make check-mode-timing``: no
@@ -414,7 +414,7 @@ OWN records accepted                          0 to 11
 pass-one record 0 accepted, written, read     12, 13, 14
 first candidate launch F1                     16
 last pass-one launch L1                       F1 + 1020 = 1036
-density of (3,0), the last, drained          L1 + 24
+density of (3,0), the last, drained           L1 + 24
 density of (3,0) in the spine                 L1 + 29
 last FPRIME command launched                  L1 + 39
 first pass-two launch F2 (next phase 0)       L1 + 40 = 1076
@@ -479,9 +479,11 @@ reset alone                       effect
                                   sent the committed configuration again and it has been launched to
                                   the tiles. The fabric input then discards words until the OWN record
                                   of atom 0. SRAM contents are kept. A pending ring transfer is lost
-                                  and counted. A table word that completes at the node during the
-                                  reset waits there and is written after it, ahead of the
-                                  configuration; a second one is dropped and counted.
+                                  and counted. A table word that completes at the node from the
+                                  third ``ring_clk`` edge after ``rst_n`` falls waits there and is
+                                  written after the reset, ahead of the configuration, and a second
+                                  one is dropped and counted. One that completes earlier starts a
+                                  transfer that the reset ends, and is lost and counted.
 ``ring_rst_n``                    Clears the ring node's registers, status and the ring side of the
                                   handshakes. ``ring_out_valid`` falls at the first or second
                                   ``ring_clk`` edge after ``ring_rst_n`` falls. STATUS is cleared, the
@@ -747,19 +749,19 @@ without a bound, which sign-off fails.
 ==================================================  =====  ==============  ===============================
 cluster exception                                   mode   endpoints       proof
 ==================================================  =====  ==============  ===============================
-case analysis ``scan_en`` = 0                       func   6,684 pins      defines the mode, and the
+case analysis ``scan_en`` = 0                       func   6,643 pins      defines the mode, and the
                                                                            testbench runs with ``scan_en``
                                                                            low
 false path from ``scan_in[0..37]``                  func   38              ``make check-scan-ports``
-max delay from the resets into registers           both   6               reset scheme, sign-off's
+max delay from the resets into registers            both   6               reset scheme, sign-off's
                                                                            crossing check
 hold false path from the resets into registers      both   6               the same
-max delay ``ring_clk`` to ``clk``                   both   699 in func,    synchroniser and qualified
-                                                           6,795 in shift  schemes, sign-off's crossing
+max delay ``ring_clk`` to ``clk``                   both   701 in func,    synchroniser and qualified
+                                                           6,754 in shift  schemes, sign-off's crossing
                                                                            check
 hold false path ``ring_clk`` to ``clk``             both   the same        the same
 max delay ``clk`` to ``ring_clk``                   both   4 in func,      synchroniser scheme, sign-off's
-                                                           592 in shift    crossing check
+                                                           594 in shift    crossing check
 hold false path ``clk`` to ``ring_clk``             both   the same        the same
 multicycle 11 and 10 from ``scan_en``               flow   not counted     none
 false paths across the clocks through ``scan_en``   flow   not counted     none
@@ -767,9 +769,10 @@ setup false path from ``scan_in[0..37]``            flow   not counted     shift
 ==================================================  =====  ==============  ===============================
 
 The resets' bound is 889 ps, and 1,089 ps from ``rst_n``, whose 200 ps input
-delay counts from the same reference register and is added back. The 6,684
-pins held by the case analysis are 6,550 SE pins of scan flops, the
-SE pins of 122 clock gates and the ``scan_en`` pins of the 12 tiles. The three
+delay counts from the same reference register and is added back. The 6,643
+pins held by the case analysis are the SE pins of 6,560 scan flops and 71 clock
+gates and the ``scan_en`` pins of the 12 tiles (run cluster-39's netlist), and
+the endpoint counts are those of its sign-off. The three
 flow rows belong to the branch that the flow reads with ``CLUSTER_SCAN_FREE``,
 which leaves ``scan_en`` free so that its net is buffered. Sign-off never reads
 that branch, so no report counts them. The first two have no proof, and none
@@ -805,17 +808,17 @@ asynchronous clear. Clock gates are ICGs whose test enable is ``scan_en``.
 Hand-off
 --------
 
-``make cluster-handoff`` writes the views that chip integration takes from
-the signed-off cluster into ``build/handoff/eam_cluster``: the GDS (tiles and
-standard cells merged; the SRAMs stay black boxes of the kit's abstract), the
-netlist and SPEF, with the tile's netlist and SPEF that the cluster's
-``eam_tile`` instances name, an abstract LEF, Liberty timing models at the
-slow and the fast corner, and the SDC of each mode. The models come from the
+``make handoff`` writes the views that chip integration takes from the
+signed-off cluster into ``build/handoff``: the GDS (tiles and standard cells
+merged; the SRAMs stay black boxes of the kit's abstract), the netlist and
+SPEF, with the tile's netlist, SPEF, GDS, abstract and models that the
+cluster's ``eam_tile`` instances name, an abstract LEF, Liberty timing models
+at SS, TT and FF, and the SDC of each mode. The models come from the
 committed SDC without its drivers, so that their arcs are tables over input
 slew and output load; their setup and hold constraints at the inputs are
 scalars, as the tile's are. The SDC names the port budgets' reference
 register (the register nearest the mean clock arrival at SS on the final
 layout) where the committed SDC finds it with a helper of the sign-off
-command's. The standard cells are LVT and SLVT but for two RVT clock
-buffers of tile (3,0), which the threshold swaps put there to delay its
-capture clock; the merged GDS holds their layout from the kit.
+command's. The cluster's standard cells are LVT and SLVT but for eleven RVT
+cells that the post-route hold step put on hold paths; the tile's are LVT and
+SLVT. The Turku-FC hand-off views document lists the files.

@@ -1,5 +1,5 @@
 Cluster run 09: placement by wirelength in a clean clone
-=======================================================
+========================================================
 
 This run checked the committed cluster flow from a clean clone, as CI runs
 it: the tile placed from its own commit, its views written from the placed

@@ -1,5 +1,5 @@
 Cluster run 18: the spine's clock buffers where the tree builder puts them
-=========================================================================
+==========================================================================
 
 Run 18 repeats run 17 from the clock tree on, with one change to the flow
 (commit fef4125): the tree builder runs without its obstruction-aware

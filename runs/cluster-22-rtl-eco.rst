@@ -1,5 +1,5 @@
 Cluster run 22: the RTL ECO through make, with capped skew and the port buffer
-=============================================================================
+==============================================================================
 
 Run 22 is ``make cluster-eco-final`` at commit c8609ed: the frozen design's
 routed layout (run 20's ``build/flow_cluster``, whose stamps were current)

@@ -1,5 +1,5 @@
 Cluster runs 33 and 34: the port budgets' reference, and RVT capture clocks
-=========================================================================
+===========================================================================
 
 Runs 33 and 34 are ``make cluster-eco-final`` at commits b178bf0 and
 fa4a0ff. The build folder held run 30's second ECO round
@@ -134,7 +134,7 @@ figure                  run 32                             run 34
 ======================  =================================  ============================
 setup at SS (func)      -4.2 ps, 1 endpoint                +4.5 ps
 setup at TT / FF        +112.6 / +158.3 ps                 +112.6 / +158.3 ps
-hold at FF / TT / SS    +4.5 / +9.8 / +19.2 ps            +4.5 / +9.8 / +19.2 ps
+hold at FF / TT / SS    +4.5 / +9.8 / +19.2 ps             +4.5 / +9.8 / +19.2 ps
 slew, capacitance       met                                met
 port-register skew SS   31.7 ps                            31.7 ps
 clock slew at TT        51.5 ps                            51.5 ps

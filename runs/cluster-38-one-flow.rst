@@ -47,7 +47,7 @@ global route                    no overflow; setup +40.4 ps, hold +10.0 ps
                                 after 524 hold buffers
 detailed route                  15,913 violations after pass 0, 0 after
                                 pass 7 (1 h 35 min at twelve threads)
-extracted, threshold swap stage setup +23.7 ps, hold +0.3 ps, 104 slew
+extracted, threshold swaps      setup +23.7 ps, hold +0.3 ps, 104 slew
                                 violations; no swap needed
 ==============================  ==============================================
 

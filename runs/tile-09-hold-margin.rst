@@ -37,7 +37,7 @@ hold buffers after tree     2,396        5,008
 cell area                   7,334 um2    7,524 um2
 utilization of the core     60.9%        62.5%
 placed cells                61,743       64,351
-clock insertion, skew, slew 241, 36, 51  241, 37, 50 ps
+insertion, skew, slew (ps)  241, 36, 51  241, 37, 50
 IR drop                     0.23%        0.23%
 power on the workload       2.35 mW      2.41 mW
 ==========================  ===========  ===========
