@@ -23,6 +23,9 @@ signoff_run() {
 section "reference model"
 python3 -m pytest -q model/tests
 
+section "documents render"
+make check-docs check-docs-bad
+
 section "testbench and coverage on both levels"
 signoff_run tile-bench signoff/tile.toml --only lock,design,bench,coverage
 signoff_run cluster-bench signoff/cluster.toml --only lock,design,bench,coverage

@@ -69,7 +69,7 @@ sign-off and every own check (hours).
 |---|---|
 | `make tile-final`, `make cluster-final` | one level from `rtl/` to GDS, post-route ECO and swaps included |
 | `make handoff`, `make pin-map` | hand-off views (`doc/handoff.rst`), `doc/pin_map.rst` |
-| `make check-*`, `make check-*-bad` | own checks (scan ports, mode timing, hierarchical against flat, layout, hand-off, pin map, survivors) and their bad inputs |
+| `make check-*`, `make check-*-bad` | own checks (scan ports, mode timing, hierarchical against flat, layout, hand-off, pin map, survivors, documents) and their bad inputs |
 | `make bench`, `make mutants`, `make early` | parts of sign-off |
 | `make cluster-34` | run cluster-34, the previously signed-off cluster; `signoff/cluster_eco.toml` signs it off at af0f84f |
 
@@ -77,5 +77,5 @@ Tools the project needs, all on the machine image: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts in `/opt/orfs/flow` with the ASAP7 platform, Yosys,
 OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, git, GNU patch
-and Python 3 with pytest (`.ci/run` installs pytest and patch if they are
-missing).
+and Python 3 with pytest and docutils (`.ci/run` installs pytest, docutils
+and patch if they are missing).
