@@ -253,7 +253,11 @@ The 51 port checks outside 5 ps at SS are of three kinds:
 
 At FF, 117 ``fab_in_data`` setups are 5.0 to 5.6 ps optimistic, and the holds
 of ``fab_in_data[120]``, ``fab_in_data[127]`` and ``fab_out_ready`` 7.0, 6.6
-and 5.1 ps; the cause of the setup offset was not traced. Against the netlist
+and 5.1 ps. The setup offset comes from the reference register: the hand-off
+SDC names the one chosen at SS, whose late arrival at FF is 403.0 ps, while
+flat timing and sign-off choose at each corner and count from 408.0 ps at FF
+(pin map). So at FF every ``-max`` budget of the hand-off SDC starts 5.0 ps
+early, and the ``-min`` budgets 4.3 ps early (355.6 against 359.9 ps). Against the netlist
 session at FF, 512 of 535 checks agree within 5 ps, the largest +11.3 ps.
 
 With the table in ``tests/cases/handoff`` the unedited views pass every item,

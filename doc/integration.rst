@@ -149,7 +149,9 @@ A ``-max`` budget counts from the late arrival and a ``-min`` budget from the
 early one. For example, at SS a fabric input must reach its pin within
 633.8 + 355 = 988.8 ps of the ``clk`` edge at the clock port, and it must not
 change before 557.1 ps. Sign-off's constraints chose the same two registers,
-with mean arrivals of 595.5 ps and 384.0 ps.
+with mean arrivals of 595.5 ps and 384.0 ps. The hand-off SDC names the SS
+register at every corner, so at FF its budgets start from 403.0 ps late and
+355.6 ps early, 5.0 and 4.3 ps before the FF row above.
 
 Configuration ring
 ------------------
@@ -262,3 +264,5 @@ Open points
   at least 31.4 ps of setup and 12.8 ps of hold.
 * The hand-off has one parasitics file, because the kit has one extraction
   rule set.
+* The hand-off SDC has one reference register, chosen at SS, for every
+  corner (Fabric ports).
