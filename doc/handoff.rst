@@ -26,8 +26,9 @@ file                           content                                          
 ``eam_cluster_slow.lib``       timing model at SS (0.63 V, 100 C)                                 OpenROAD
 ``eam_cluster_typical.lib``    timing model at TT (0.70 V, 25 C)                                  OpenROAD
 ``eam_cluster_fast.lib``       timing model at FF (0.77 V, 0 C)                                   OpenROAD
-``eam_cluster_func.sdc``       constraints of function mode                                       OpenROAD
-``eam_cluster_shift.sdc``      constraints of scan shift                                          OpenROAD
+``eam_cluster_func_*.sdc``     constraints of function mode, one for each corner (slow, typical,  OpenROAD
+                               fast)
+``eam_cluster_shift_*.sdc``    constraints of scan shift, one for each corner                     OpenROAD
 =============================  =================================================================  ===============
 
 The netlist instantiates ``eam_tile``, whose netlist and parasitics are the
@@ -125,20 +126,28 @@ A model does not carry the following:
 Constraints
 ~~~~~~~~~~~
 
-Each SDC is the committed one as sign-off reads it in that mode, written out
-by OpenSTA. In function mode ``scan_en`` is held low and the compute scan
-inputs are not timed. In shift mode both clocks run at 10 ns and ``scan_en``
-is timed against both. The committed SDC counts the port budgets from the
-register nearest the mean clock arrival, which it finds with a helper of the
-sign-off command.
-The hand-off SDC names that register instead, as the SS session chose it:
-``u_output.g_row[3].g_component[4].component_q[41]$_DFF_P_/CLK`` for
-``clk`` and ``u_ring_node.transfer_data[79]$_DFF_P_/CLK`` for ``ring_clk``, in
-both modes. These pins are inside the cluster, so the SDC serves the netlist
-and SPEF. With the Liberty model in the cluster's place, each reference pin
-must become its clock arrival. At SS that is 633.8 ps late and 557.1 ps
-early for ``clk`` and 178.7 ps and 150.5 ps for ``ring_clk`` (the reference
-session of ``make check-handoff`` on run 39), as the pin map gives them.
+Each SDC is the committed one as sign-off reads it in that mode and at that
+corner, written out by OpenSTA. In function mode ``scan_en`` is held low and
+the compute scan inputs are not timed. In shift mode both clocks run at 10 ns
+and ``scan_en`` is timed against both. The committed SDC counts the port
+budgets from the register nearest the mean clock arrival, which it finds with
+a helper of the sign-off command at each corner. The hand-off SDC names that
+register instead, as the corner's session chose it, the same in both modes:
+
+======  ============================================================  ==========================================
+corner  ``clk``                                                       ``ring_clk``
+======  ============================================================  ==========================================
+SS      ``u_output.g_row[3].g_component[4].component_q[41]$_DFF_P_``  ``u_ring_node.transfer_data[79]$_DFF_P_``
+TT      ``u_output.g_atom[9].position_q[91]$_DFF_P_``                 ``u_ring_node.hold_index[0]$_DFF_P_``
+FF      ``u_output.g_row[2].g_component[0].component_q[34]$_DFF_P_``  ``u_ring_node.transfer_data[7]$_DFF_P_``
+======  ============================================================  ==========================================
+
+These pins are inside the cluster, so the SDC serves the netlist and SPEF.
+With the Liberty model in the cluster's place, each reference pin must become
+its clock arrival: at SS 633.8 ps late and 557.1 ps early for ``clk`` and
+178.7 ps and 150.5 ps for ``ring_clk``, at FF 408.0 and 359.9 ps and 103.3
+and 88.2 ps (the reference sessions of ``make check-handoff`` on run 39), as
+the pin map gives them for SS and FF.
 
 The tile
 --------
@@ -182,9 +191,9 @@ shapes  at each level, the LEF's size equals the routed layout's die, every LEF 
         system obstructions (the cluster's notch)
 model   the cluster's model gives each port of a flat timing table the flat slack within 5 ps, and its
         session reads the translated SDC without a warning
-sdc     each mode's SDC loads in a fresh OpenSTA session on the hand-off netlist, with the kit's
-        libraries and the tile's and SRAM's models, without a single warning or error, and defines
-        ``clk`` and ``ring_clk``
+sdc     each mode's SDC at each corner loads in a fresh OpenSTA session on the hand-off netlist, with
+        that corner's kit libraries and the tile's and SRAM's models, without a single warning or
+        error, and defines ``clk`` and ``ring_clk``
 ======  =============================================================================================
 
 The model item reads the ``ports.csv`` of a flat timing run
@@ -212,7 +221,7 @@ generated again when the views change. The cases are a reversed pin in the tile'
 cluster's netlist, a renamed pin in the fast model, the typical tile model
 left out, a shorter cluster outline, an obstruction over the notch, a moved
 tile pin, zeroed checks in the slow model, an unknown port in the function
-SDC and a misspelled reference pin in the shift SDC.
+SDC at SS and a misspelled reference pin in the shift SDC at FF.
 
 Results on run 39
 -----------------
@@ -229,10 +238,10 @@ item    result
 ports   passes: 670 tile ports and 411 cluster ports, each in its LEF, netlist and three models
 shapes  passes: 672 tile pins (766 shapes) and 413 cluster pins (461 shapes); the notch is open
 model   fails: 482 of 533 port checks within 5 ps of flat timing at SS in function mode, the
-        largest +24.8 ps (``fab_in_data[120]`` hold), and 413 of 533 at FF, the largest +7.0 ps
+        largest +24.8 ps (``fab_in_data[120]`` hold), and 486 of 533 at FF, the largest +11.3 ps
         (the same hold); 203 output holds and ``rst_n`` and ``ring_rst_n`` reported as not
         compared; the model session reads its SDC without a warning
-sdc     passes: no warning in either mode
+sdc     passes: no warning in either mode at any corner
 ======  =========================================================================================
 
 The 51 port checks outside 5 ps at SS are of three kinds:
@@ -251,13 +260,11 @@ The 51 port checks outside 5 ps at SS are of three kinds:
   ``scan_out[23]``: 7.4 to 9.5 ps optimistic, the tile views' own optimism
   against flat timing (the pending row ``hier_flat``).
 
-At FF, 117 ``fab_in_data`` setups are 5.0 to 5.6 ps optimistic, and the holds
-of ``fab_in_data[120]``, ``fab_in_data[127]`` and ``fab_out_ready`` 7.0, 6.6
-and 5.1 ps. The setup offset comes from the reference register: the hand-off
-SDC names the one chosen at SS, whose late arrival at FF is 403.0 ps, while
-flat timing and sign-off choose at each corner and count from 408.0 ps at FF
-(pin map). So at FF every ``-max`` budget of the hand-off SDC starts 5.0 ps
-early, and the ``-min`` budgets 4.3 ps early (355.6 against 359.9 ps). Against the netlist
+At FF the 47 checks outside 5 ps are of the same kinds: 12 on the long input
+nets (hold up to 11.3 ps optimistic), nine ``fab_out_data`` setups and two
+``ring_in_data`` holds (5.1 to 8.2 ps), and the 24 ``scan_out`` setups
+(5.7 to 6.9 ps). Against the netlist session at FF, 512 of 535 checks agree
+within 5 ps, the largest +11.3 ps. Against the netlist
 session at FF, 512 of 535 checks agree within 5 ps, the largest +11.3 ps.
 
 With the table in ``tests/cases/handoff`` the unedited views pass every item,

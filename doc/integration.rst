@@ -149,9 +149,8 @@ A ``-max`` budget counts from the late arrival and a ``-min`` budget from the
 early one. For example, at SS a fabric input must reach its pin within
 633.8 + 355 = 988.8 ps of the ``clk`` edge at the clock port, and it must not
 change before 557.1 ps. Sign-off's constraints chose the same two registers,
-with mean arrivals of 595.5 ps and 384.0 ps. The hand-off SDC names the SS
-register at every corner, so at FF its budgets start from 403.0 ps late and
-355.6 ps early, 5.0 and 4.3 ps before the FF row above.
+with mean arrivals of 595.5 ps and 384.0 ps, and the hand-off SDC of each
+corner names the register of its row.
 
 Configuration ring
 ------------------
@@ -211,17 +210,17 @@ Hand-off views
 ``make handoff`` writes the views of this layout into ``build/handoff``; the
 hand-off document lists each file and what it holds.
 
-=============  ========================================================================  ===============================
+=============  ========================================================================  ===================================
 view           files                                                                     corners
-=============  ========================================================================  ===============================
+=============  ========================================================================  ===================================
 layout         ``eam_cluster.gds`` (tiles and cells merged, SRAMs as the kit's boxes)    none
 abstract       ``eam_cluster.lef``                                                       none
 netlist        ``eam_cluster.v``, ``eam_tile.v``                                         none
 parasitics     ``eam_cluster.spef``, ``eam_tile.spef``                                   one extraction for all three
 timing models  ``eam_cluster_{slow,typical,fast}.lib``                                   SS, TT, FF
-constraints    ``eam_cluster_func.sdc``, ``eam_cluster_shift.sdc``                       reference register chosen at SS
+constraints    ``eam_cluster_{func,shift}_{slow,typical,fast}.sdc``                      SS, TT, FF, each with its reference
 tile           ``eam_tile.lef``, ``eam_tile.gds``, ``eam_tile_{slow,typical,fast}.lib``  SS, TT, FF
-=============  ========================================================================  ===============================
+=============  ========================================================================  ===================================
 
 The abstract's obstructions cover the L and leave the notch and the layer above
 M9 free. The cluster's standard cells are LVT and SLVT but for eleven RVT cells
@@ -251,8 +250,8 @@ pending row        state on runs cluster-39 and tile-12
                    paths beyond 5 ps; the tile's views carry nominal checks and the late
                    clock-to-output arc alone
 ``handoff``        the cluster's models are within 5 ps of flat timing at 482 of 533 port checks at
-                   SS (largest +24.8 ps, ``fab_in_data[120]`` hold) and 413 of 533 at FF (largest
-                   +7.0 ps); the hand-off document lists the ports outside
+                   SS (largest +24.8 ps, ``fab_in_data[120]`` hold) and 486 of 533 at FF (largest
+                   +11.3 ps); the hand-off document lists the ports outside
 =================  ===============================================================================
 
 Open points
@@ -264,5 +263,3 @@ Open points
   at least 31.4 ps of setup and 12.8 ps of hold.
 * The hand-off has one parasitics file, because the kit has one extraction
   rule set.
-* The hand-off SDC has one reference register, chosen at SS, for every
-  corner (Fabric ports).

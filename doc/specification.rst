@@ -813,12 +813,12 @@ signed-off cluster into ``build/handoff``: the GDS (tiles and standard cells
 merged; the SRAMs stay black boxes of the kit's abstract), the netlist and
 SPEF, with the tile's netlist, SPEF, GDS, abstract and models that the
 cluster's ``eam_tile`` instances name, an abstract LEF, Liberty timing models
-at SS, TT and FF, and the SDC of each mode. The models come from the
+at SS, TT and FF, and the SDC of each mode at each corner. The models come from the
 committed SDC without its drivers, so that their arcs are tables over input
 slew and output load; their setup and hold constraints at the inputs are
-scalars, as the tile's are. The SDC names the port budgets' reference
-register (the register nearest the mean clock arrival at SS on the final
-layout) where the committed SDC finds it with a helper of the sign-off
+scalars, as the tile's are. Each SDC names the port budgets' reference
+register (the register nearest the mean clock arrival at its corner on the
+final layout) where the committed SDC finds it with a helper of the sign-off
 command's. The cluster's standard cells are LVT and SLVT but for eleven RVT
 cells that the post-route hold step put on hold paths; the tile's are LVT and
 SLVT. The Turku-FC hand-off views document lists the files.

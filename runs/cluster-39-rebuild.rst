@@ -158,12 +158,13 @@ model against netlist      508 of 535 within 5 ps; largest +24.9 ps
 
 ``scripts/flat_timing.sh FF func`` with the same script (2,066 s, 12.4 GB)
 repeated the first FF run's paths and verdict (PASS). At FF the fast model
-is within 5 ps of flat timing at 413 of 533 port checks: 117 ``fab_in_data``
-setups are 5.0 to 5.6 ps optimistic, since the hand-off SDC counts at FF from
-the register chosen at SS, which arrives 5.0 ps before sign-off's choice at FF
-(403.0 against 408.0 ps late), and three holds 5.1 to 7.0 ps
-(``fab_in_data[120]``, ``[127]``, ``fab_out_ready``); against the netlist
-session 512 of 535 agree, the largest +11.3 ps.
+was first within 5 ps of flat timing at 413 of 533 port checks: 117
+``fab_in_data`` setups were 5.0 to 5.6 ps optimistic, since the one hand-off
+SDC counted at FF from the register chosen at SS, which arrives 5.0 ps before
+sign-off's choice at FF (403.0 against 408.0 ps late). With an SDC for each
+corner, each naming its own corner's register, 486 of 533 agree, the largest
++11.3 ps (``fab_in_data[120]`` hold); against the netlist session 512 of 535
+agree, the largest +11.3 ps.
 
 Outside 5 ps against flat timing are 12 checks on the six long input nets
 that the model lumps, 11 ``ring_in_data`` holds (7.9 to 8.6 ps optimistic),

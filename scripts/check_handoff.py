@@ -501,7 +501,7 @@ def check_model(args, sessions):
     netlist = read_netlist(netlist_path, "eam_cluster")
     ports = netlist["ports"]
 
-    sdc_path = os.path.join(views, f"eam_cluster_{mode}.sdc")
+    sdc_path = os.path.join(views, f"eam_cluster_{mode}_{corner}.sdc")
     sdc_text = read_text(sdc_path)
 
     # Worst flat slack of each port and check. A Liberty model cannot carry two of them: its one
@@ -634,23 +634,26 @@ def check_sdc(args, sessions):
     problems = []
     notes = []
     netlist = os.path.join(args.views, "eam_cluster.v")
-    liberty = sessions.kit("slow") + [os.path.join(args.views, "eam_tile_slow.lib")]
-    for mode in MODES:
-        sdc = os.path.join(args.views, f"eam_cluster_{mode}.sdc")
-        rows = sessions.run("sta", "check_handoff.tcl", f"sdc_{mode}",
-                            {"HANDOFF_STEP": "sdc", "HANDOFF_LIBERTY": " ".join(liberty), "HANDOFF_NETLIST": netlist,
-                             "HANDOFF_TOP": "eam_cluster", "HANDOFF_SDC": sdc},
-                            [netlist, sdc] + liberty, args.time_limit, reuse=False)
-        warnings = [row[1] for row in rows if row[0] == "warning"]
-        clocks = {row[1] for row in rows if row[0] == "clock"}
-        for text in warnings[:SHOWN]:
-            problems.append(f"eam_cluster_{mode}.sdc: {text}")
-        if len(warnings) > SHOWN:
-            problems.append(f"eam_cluster_{mode}.sdc: {len(warnings) - SHOWN} more warnings")
-        if not {"clk", "ring_clk"} <= clocks:
-            problems.append(f"eam_cluster_{mode}.sdc defines the clocks {some(clocks) or 'none'}, "
-                            f"expected clk and ring_clk")
-        notes.append(f"{mode}: {len(warnings)} warnings, clocks {some(clocks)}")
+    for corner in MODEL_CORNERS:
+        liberty = sessions.kit(corner) + [os.path.join(args.views, f"eam_tile_{corner}.lib")]
+        for mode in MODES:
+            name = f"eam_cluster_{mode}_{corner}.sdc"
+            sdc = os.path.join(args.views, name)
+            rows = sessions.run("sta", "check_handoff.tcl", f"sdc_{mode}_{corner}",
+                                {"HANDOFF_STEP": "sdc", "HANDOFF_LIBERTY": " ".join(liberty),
+                                 "HANDOFF_NETLIST": netlist, "HANDOFF_TOP": "eam_cluster", "HANDOFF_SDC": sdc},
+                                [netlist, sdc] + liberty, args.time_limit, reuse=False)
+            warnings = [row[1] for row in rows if row[0] == "warning"]
+            clocks = {row[1] for row in rows if row[0] == "clock"}
+            for text in warnings[:SHOWN]:
+                problems.append(f"{name}: {text}")
+            if len(warnings) > SHOWN:
+                problems.append(f"{name}: {len(warnings) - SHOWN} more warnings")
+            if not {"clk", "ring_clk"} <= clocks:
+                problems.append(f"{name} defines the clocks {some(clocks) or 'none'}, expected clk and ring_clk")
+            references = reference_pins(read_text(sdc))
+            notes.append(f"{mode} {corner}: {len(warnings)} warnings, clocks {some(clocks)}, "
+                         f"reference pins {some(references)}")
     return problems, notes
 
 

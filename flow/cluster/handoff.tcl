@@ -358,13 +358,14 @@ if {$view eq "model"} {
 
 # constraints
 # Sign-off reads the committed SDC without CLUSTER_SCAN_FREE, so scan_en is held by case analysis
-# here as well. Make gives this session the slow corner's libraries, where sign-off's port budgets
-# choose their reference register.
+# here as well. Make gives this session the libraries of one corner (HANDOFF_CORNER), at which the
+# port budgets choose their reference register as sign-off's do at that corner.
 if {$view eq "sdc"} {
   set mode $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
   timing_session $mode
   unset -nocomplain ::env(CLUSTER_SCAN_FREE)
   source $::env(HANDOFF_SDC)
-  write_sdc -no_timestamp $out/eam_cluster_$mode.sdc.part
-  written $out/eam_cluster_$mode.sdc
+  write_sdc -no_timestamp $out/eam_cluster_${mode}_$corner.sdc.part
+  written $out/eam_cluster_${mode}_$corner.sdc
 }

@@ -31,7 +31,8 @@ handoff_liberty = $(call handoff_kit,$(handoff_kit_$(1))) $(HANDOFF_LIB_DIR)/fak
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
     eam_cluster.gds eam_cluster.lef eam_cluster.v eam_cluster.spef \
-    $(HANDOFF_CORNERS:%=eam_cluster_%.lib) $(HANDOFF_MODES:%=eam_cluster_%.sdc) \
+    $(HANDOFF_CORNERS:%=eam_cluster_%.lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=eam_cluster_$(mode)_%.sdc)) \
     eam_tile.gds eam_tile.lef eam_tile.v eam_tile.spef $(HANDOFF_CORNERS:%=eam_tile_%.lib))
 
 .PHONY: handoff check-handoff check-handoff-bad
@@ -98,8 +99,13 @@ $(HANDOFF_DIR)/eam_cluster_%.lib: $(HANDOFF_STAMPS)/cluster
 	$(call handoff_session,HANDOFF_VIEW=slews $(call handoff_model,$*),slews_$*,$(HANDOFF_WORK)/model_$*/slews.tsv)
 	$(call handoff_session,HANDOFF_VIEW=model $(call handoff_model,$*),model_$*,$@)
 
-$(HANDOFF_DIR)/eam_cluster_%.sdc: $(HANDOFF_STAMPS)/cluster
-	$(call handoff_session,HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_LIBERTY='$(call handoff_liberty,slow)',sdc_$*,$@)
+# One SDC a mode and corner: the port budgets count from the register nearest the mean clock
+# arrival, which sign-off chooses at each corner, so each session holds its corner's libraries.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/eam_cluster_$(1)_$(2).sdc: $(HANDOFF_STAMPS)/cluster
+	$$(call handoff_session,HANDOFF_VIEW=sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY='$$(call handoff_liberty,$(2))',sdc_$(1)_$(2),$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # checks
 # The model is held to flat timing's worst path at each cluster port (HANDOFF_PATHS, ports.csv of a
@@ -125,7 +131,7 @@ HANDOFF_BAD := ports:eam_tile.lef:lef_direction.sed ports:eam_cluster.v:netlist_
     ports:eam_cluster_fast.lib:liberty_pin.sed ports:eam_tile_typical.lib:missing \
     shapes:eam_cluster.lef:lef_size.sed shapes:eam_cluster.lef:notch_blocked.sed shapes:eam_tile.lef:lef_pin_moved.sed \
     model:eam_cluster_slow.lib:model_checks.sed \
-    sdc:eam_cluster_func.sdc:sdc_port.sed sdc:eam_cluster_shift.sdc:sdc_reference.sed
+    sdc:eam_cluster_func_slow.sdc:sdc_port.sed sdc:eam_cluster_shift_fast.sdc:sdc_reference.sed
 handoff_test_check = $(call handoff_check,$(HANDOFF_CASES)/paths_SS_func.csv,SS,func)
 
 check-handoff-bad:

@@ -1,2 +1,2 @@
-# The function mode's SDC naming a port that the cluster lacks
+# The function mode's SDC at SS naming a port that the cluster lacks
 s/\[get_ports {fab_in_valid}\]/[get_ports {fab_in_valid_q}]/g

@@ -1,2 +1,2 @@
-# The shift mode's SDC with its first reference pin misspelled
+# The shift mode's SDC at FF with its first reference pin misspelled
 0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {x_/
