@@ -9,7 +9,7 @@ tile-12, whose views the cluster's own sign-off reads. The source folders are
 make variables (``HANDOFF_CLUSTER_RESULTS``, ``HANDOFF_TILE_RESULTS`` and
 ``HANDOFF_TILE_VIEWS``), and those defaults name these two runs. Make copies what the flow
 already wrote and runs OpenROAD for the rest, one view to a session on two
-threads. A full run takes about ten minutes, and a stamp of the sources'
+threads. A full run takes about 17 minutes, and a stamp of the sources'
 contents keeps make from redoing views whose sources have not changed.
 
 The cluster

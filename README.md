@@ -62,7 +62,7 @@ Run records are in `runs/` (this state: `runs/cluster-39-rebuild.rst`).
 ## Building and testing
 
 `make ci` is the test command that `.ci/run` calls (passed in a fresh clone
-at ed9c11c, 58 min). `make signoff` builds both levels to GDS and runs
+with an empty HOME at 9f55fa4, 54 min). `make signoff` builds both levels to GDS and runs
 sign-off and every own check (hours).
 
 | target | what it does |
